@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// prec_reset_sync.sv    Reset synchroniser, asynchronous assertion
+// ----------------------------------------------------------------------------
+
+module prec_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Shift must not be disturbed by the pin reset
+  assign rst_n_out = stage2 | scan_mode;
+
+endmodule

@@ -1,0 +1,29 @@
+# prec_slice: one of the eight hardened slices
+
+kind = "block"
+kit = "asap7"
+cells = 48000                      # ceiling, twice the planned 24,000
+
+[limits]
+ir_drop_pct = 1.5                  # the slice's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.8     # each SRAM as the specification takes it
+
+# Functional clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift clocks
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
