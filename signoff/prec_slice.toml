@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# prec_slice.toml    Sign-off configuration of the hardened slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/prec_slice.limits.toml"
+design  = "designs/prec_slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+odb   = "build/slice/7_final.odb"
+gds   = "build/slice/7_final.gds"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prec_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prec_slice.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
