@@ -124,7 +124,8 @@ plusargs (``test=NAME``) in the top-level testbench.
      - A register behind a clock gate whose enable is low in reset is never
        reset by a synchronous reset.
      - minor
-     - The clock-gate wrapper's enable is forced on while reset is asserted.
+     - Every clock gate's enable is ORed with the inverted reset of its
+       domain, so gated registers see clock edges while reset is asserted.
      - ``test=reset_core``, and the four-state simulation after reset
    * - R14
      - A read answered by the core just before a core reset reaches the
