@@ -5,7 +5,7 @@
 package prec_pkg;
 
   // Slice sizing
-  localparam int CAL_MULTIPLIERS     = 4;
+  localparam int CAL_MULTIPLIERS     = 2;
   localparam int SUBCARRIER_INTERVAL = (CAL_MULTIPLIERS == 4) ? 1 : 2;
 
   // Geometry
