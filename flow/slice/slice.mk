@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# slice.mk    Stages of prec_slice
+# ----------------------------------------------------------------------------
+
+include flow/slice/settings.mk
+
+SLICE_LOGS := $(SLICE_DIR)/logs
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(SLICE_DIR)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_RTL) flow/common/synth.tcl $(call stage_settings,SLICE_SYNTH_)
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp $(SYNTH_LIBS)
+	$(call run_logged,$(SLICE_LOGS)/1_synth.log,\
+	  SYNTH_TOP=prec_slice \
+	  SYNTH_RTL='$(SLICE_RTL)' \
+	  SYNTH_CELL_LIBS='$(SYNTH_LIBS)' \
+	  SYNTH_DFF_LIB='$(filter %_SEQ_LVT_SS_nldm_220123.lib,$(SYNTH_LIBS))' \
+	  SYNTH_MACRO_LIBS='$(SRAM_LIB)' \
+	  SYNTH_DONT_USE='$(SLICE_SYNTH_DONT_USE)' \
+	  SYNTH_PERIOD_PS=$(SLICE_SYNTH_PERIOD_PS) \
+	  SYNTH_DRIVER_CELL=$(SLICE_SYNTH_DRIVER) \
+	  SYNTH_LOAD_FF=$(SLICE_SYNTH_LOAD_FF) \
+	  SYNTH_TIEHI='$(SLICE_SYNTH_TIEHI)' \
+	  SYNTH_TIELO='$(SLICE_SYNTH_TIELO)' \
+	  SYNTH_BUFFER='$(SLICE_SYNTH_BUFFER)' \
+	  SYNTH_OUT_DIR=$(SLICE_DIR) \
+	  SYNTH_NETLIST=$@ \
+	  $(YOSYS) -c flow/common/synth.tcl)
+
+# ============================================================================
+# Floorplan, SRAMs, pins, scan flops and taps
+# ============================================================================
+
+SLICE_FLOORPLAN_SOURCES := flow/common/open.tcl flow/common/checks.tcl flow/slice/floorplan.tcl \
+                           flow/py/slice_floorplan.py flow/py/scan_swap.py \
+                           flow/common/tapcell.tcl flow/py/slice_floorplan_check.py
+
+$(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) $(SLICE_FLOORPLAN_SOURCES) $(call stage_settings,SLICE_FP_)
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp
+	$(call run_logged,$(SLICE_LOGS)/2_1_floorplan.log,$(OPENROAD_RUN) flow/slice/floorplan.tcl)
+	$(call run_logged,$(SLICE_LOGS)/2_2_macros.log,$(ODB_PYTHON) flow/py/slice_floorplan.py \
+	  $(SLICE_DIR)/2_1_floorplan.odb $(SLICE_DIR)/2_2_macros.odb)
+	$(call run_logged,$(SLICE_LOGS)/2_3_scan_swap.log,$(ODB_PYTHON) flow/py/scan_swap.py \
+	  $(SLICE_DIR)/2_2_macros.odb $(SLICE_DIR)/2_3_scan.odb)
+	$(call run_logged,$(SLICE_LOGS)/2_4_tapcell.log,\
+	  TAP_INPUT=$(SLICE_DIR)/2_3_scan.odb TAP_OUTPUT=$@ \
+	  TAP_DISTANCE=$(SLICE_FP_TAP_DISTANCE) TAP_HALO=$(SLICE_FP_SRAM_HALO) \
+	  $(OPENROAD_RUN) flow/common/tapcell.tcl)
+	$(call run_logged,$(SLICE_LOGS)/2_5_floorplan_check.log,$(ODB_PYTHON) flow/py/slice_floorplan_check.py $@)
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+$(SLICE_DIR)/3_pdn.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/common/checks.tcl flow/slice/pdn.tcl $(call stage_settings,SLICE_PDN_)
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.stamp
+	$(call run_logged,$(SLICE_LOGS)/3_pdn.log,$(OPENROAD_RUN) flow/slice/pdn.tcl)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(SLICE_DIR)/4_1_global.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/global_place.tcl \
+	  $(call stage_settings,SLICE_PLACE_)
+
+$(SLICE_DIR)/4_1_global.odb: $(SLICE_DIR)/4_1_global.stamp
+	$(call run_logged,$(SLICE_LOGS)/4_1_global.log,$(OPENROAD_RUN) flow/slice/global_place.tcl)
+
+$(SLICE_DIR)/4_place.stamp: $(SLICE_DIR)/4_1_global.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/py/scan_stitch.py \
+	  flow/slice/place.tcl flow/py/layout_image.py \
+	  $(call stage_settings,SLICE_PLACE_) $(call stage_settings,SLICE_SCAN_)
+
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.stamp
+	$(call run_logged,$(SLICE_LOGS)/4_2_scan_stitch.log,$(ODB_PYTHON) flow/py/scan_stitch.py \
+	  --band $(SLICE_SCAN_BAND) --leaf $(SLICE_SCAN_LEAF) --trunk $(SLICE_SCAN_TRUNK) \
+	  $(SLICE_DIR)/4_1_global.odb $(SLICE_DIR)/4_2_stitch.odb)
+	$(call run_logged,$(SLICE_LOGS)/4_3_place.log,$(OPENROAD_RUN) flow/slice/place.tcl)
+	$(call run_logged,$(SLICE_LOGS)/4_4_image.log,PIN_LAYERS='$(SLICE_FP_PIN_LAYERS)' \
+	  $(PYTHON) flow/py/layout_image.py $(SLICE_DIR)/4_place.def $(SLICE_DIR)/reports/4_place.png)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice ci-slice clean-slice
+
+synth-slice:     $(SLICE_DIR)/1_synth.v
+floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
+pdn-slice:       $(SLICE_DIR)/3_pdn.odb
+place-slice:     $(SLICE_DIR)/4_place.odb
+
+# CI stops at global placement, where the floorplan, grid and constraint
+# checks have all run once
+ci-slice: $(SLICE_DIR)/4_1_global.odb
+	@grep -m 1 "cells$$" $(SLICE_DIR)/synth_stat.txt
+	@grep -h -E "^[0-9]_.*\.log: [0-9]+ s$$" $(SLICE_LOGS)/*.log
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
