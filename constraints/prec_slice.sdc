@@ -63,6 +63,7 @@ set slice_outputs [all_outputs]
 # model would otherwise count it into every arc
 if {![info exists ::prec_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $slice_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
 }
 set_load 10 $slice_outputs
 

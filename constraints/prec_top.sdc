@@ -132,3 +132,14 @@ set_output_delay {*}$at_fabric -min 0   $fabric_scan_out
 # register of the synchroniser.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The register port crosses between the two clocks by a four-phase request
+# and acknowledge, each through a two-stage synchroniser, with the address,
+# write data and read data held stable while the request or acknowledge is
+# high. The bound of one core cycle keeps every qualified bit ahead of its
+# synchronised request by at least one cycle of either clock; hold is
+# meaningless between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

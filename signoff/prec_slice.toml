@@ -35,3 +35,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every slice pin is registered on both sides; the top's repeater and wire
+# take at most 550 ps of the cycle (derived in the specification)
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0

@@ -39,3 +39,37 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
+
+[[macro]]
+name = "prec_slice"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Scan pins are timed in both modes against their chain's clock, with a fifth
+# of the core cycle outside
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# In shift mode the functional pins keep their functional budgets against the
+# 10 ns shift clocks
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["ifft_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.250]
+output_ns = [0.0, 1.250]
