@@ -44,9 +44,11 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
       "+test=vectors"
     ],
-    "instance": "dut.u_slice_0"
+    "instance": "dut.u_slice_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/prec_model.py",

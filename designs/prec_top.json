@@ -56,8 +56,10 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
       "+test=vectors"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/prec_model.py",
@@ -65,6 +67,9 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "prec_slice"
     }
   ],
   "platform": "asap7",
