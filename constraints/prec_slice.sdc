@@ -77,3 +77,10 @@ set_input_delay  {*}$at_core -max 550 $slice_inputs
 set_input_delay  {*}$at_core -min 0   $slice_inputs
 set_output_delay {*}$at_core -max 550 $slice_outputs
 set_output_delay {*}$at_core -min 0   $slice_outputs
+
+# scan_en changes only between shift and capture, many cycles apart, and is
+# held constant in both sign-off modes. The flow bounds it by one shift
+# period, so that its tree is built without chasing the functional clock.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}

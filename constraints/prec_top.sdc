@@ -123,6 +123,13 @@ set_input_delay  {*}$at_fabric -min 0   $fabric_scan_in
 set_output_delay {*}$at_fabric -max 200 $fabric_scan_out
 set_output_delay {*}$at_fabric -min 0   $fabric_scan_out
 
+# scan_en changes only between shift and capture, many cycles apart, and is
+# held constant in both sign-off modes. The flow bounds it by one shift
+# period, so that its tree is built without chasing the functional clock.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
+
 # ============================================================================
 # Asynchronous inputs and crossings
 # ============================================================================

@@ -18,10 +18,31 @@ proc read_constraints {sdc} {
   }
 }
 
-# check_setup returns nothing useful, so its report is read instead
-proc check_constraints {} {
+# check_setup returns nothing useful, so its report is read instead. Inputs
+# that the specification calls asynchronous carry a maximum delay in place
+# of an input delay, and only those may lack one.
+proc check_constraints {{asynchronous {}}} {
+
   sta::redirect_string_begin
-  check_setup -verbose
+  check_setup -verbose -no_input_delay
+  set inputs [sta::redirect_string_end]
+  set missing {}
+  foreach line [split $inputs "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} {
+      continue
+    }
+    if {$name ni $asynchronous} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    puts -nonewline $inputs
+    error "inputs without an input delay: $missing"
+  }
+
+  sta::redirect_string_begin
+  check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set output [sta::redirect_string_end]
   puts -nonewline $output
   if {[string match "*Warning*" $output]} {

@@ -23,6 +23,7 @@ module prec_top_ahb (
   output logic [31:0] ahb_hrdata,
 
   input  logic        core_rst_n_sync,
+  output logic        fabric_rst_n,
 
   output logic        req,
   output logic [3:0]  req_index,
@@ -73,6 +74,13 @@ module prec_top_ahb (
     .d     (core_rst_n_sync),
     .q     (core_running)
   );
+
+  // Fabric reset towards the core
+  // The core's synchroniser takes this register rather than the pin, so its
+  // first stage sees a single fabric flop and the pin keeps its AHB budget.
+  always_ff @(posedge fabric_clk) begin
+    fabric_rst_n <= ahb_hresetn;
+  end
 
   // Address phase
   assign sample = ahb_hsel & ahb_htrans[1] & ahb_hready & ((state == IDLE) | (state == ERROR_SECOND));

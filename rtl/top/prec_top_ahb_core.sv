@@ -5,7 +5,7 @@
 module prec_top_ahb_core (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        ahb_hresetn,
+  input  logic        fabric_rst_n,
 
   input  logic        req,
   input  logic [3:0]  req_index,
@@ -50,7 +50,7 @@ module prec_top_ahb_core (
   ) u_fabric_reset_sync (
     .clk   (core_clk),
     .rst_n (rst_n),
-    .d     (ahb_hresetn),
+    .d     (fabric_rst_n),
     .q     (fabric_running)
   );
 

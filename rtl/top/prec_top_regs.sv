@@ -42,6 +42,7 @@ module prec_top_regs (
   input  logic [prec_pkg::SLICES-1:0] tbl_done
 );
 
+  logic             fabric_rst_n;
   logic             req;
   logic [3:0]       req_index;
   logic             req_write;
@@ -72,6 +73,7 @@ module prec_top_regs (
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .core_rst_n_sync (core_rst_n_sync),
+    .fabric_rst_n    (fabric_rst_n),
     .req             (req),
     .req_index       (req_index),
     .req_write       (req_write),
@@ -84,7 +86,7 @@ module prec_top_regs (
   prec_top_ahb_core u_ahb_core (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
-    .ahb_hresetn  (ahb_hresetn),
+    .fabric_rst_n (fabric_rst_n),
     .req          (req),
     .req_index    (req_index),
     .req_write    (req_write),

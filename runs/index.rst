@@ -1,0 +1,166 @@
+.. ----------------------------------------------------------------------------
+.. index.rst    Implementation runs and their records
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1 Table of Runs
+===============
+
+Every implementation run that was read is listed below, newest last. Slack
+is the worst setup slack at SS with 5% OCV and the SDC's uncertainty, with
+ideal clocks before the clock tree. Hold is not reported before the clock
+tree. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 10 8 10 8 14 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - slice-synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,519
+     - 43,364
+   * - slice-place-1
+     - placement
+     - -1,066
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-place-2
+     - placement
+     - -18.7
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-synth-2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22,800
+   * - slice-place-3
+     - placement
+     - +30.5
+     - 0
+     -
+     - 0 (trial)
+     -
+     -
+     - 22,635 placed
+   * - top-place-1
+     - placement
+     - -846.3
+     - -1,623.2
+     -
+     - 0 (trial)
+     -
+     -
+     - 32,592 placed
+   * - top-place-2
+     - placement
+     - -335.5
+     - -335.5
+     -
+     -
+     -
+     - 4,774
+     - 32,567 placed
+
+2 Records
+=========
+
+2.1 slice-synth-1: slice size at four multipliers
+-------------------------------------------------
+
+The first synthesis of the slice, with four calibration multipliers, gave
+43,364 cells against about 24,000 planned. A quick mapping of the slice RTL
+at each allowed multiplier count gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CAL_MULTIPLIERS
+     - Cells (ASAP7, quick mapping)
+     - Area (um2)
+   * - 4
+     - 33,252
+     - 4,090
+   * - 3
+     - 27,556
+     -
+   * - 2
+     - 20,707
+     -
+
+The calibration lanes (about 3,100 cells each), the normalisation (about
+1,900) and the port sums (about 1,300) scale with the count. Two is the value
+nearest the planned 24,000, so prec_pkg sets CAL_MULTIPLIERS to 2. One-layer
+symbols are then written at half rate, and the read side still sets the rate
+of four-layer symbols. The flow's synthesis of that RTL (slice-synth-2) gave
+22,800 cells, 4,065 of them flops.
+
+2.2 slice-place-1 and slice-place-2: scan enable and adders
+-----------------------------------------------------------
+
+At the first placement the worst path ran from the ``scan_en`` pin through a
+chain of about 35 repair buffers to the 4,877 SE pins, 1,066 ps short. The
+flow's SDC leaves ``scan_en`` free at 1 GHz, and the placer's repair buffered
+the net as one long chain. Two fixes followed. Global placement now leaves the
+``scan_en`` net alone, and the stitch step builds its tree from the placed
+loads; the flow's SDC also bounds ``scan_en`` by one shift period, since it is
+constant in both sign-off modes. Synthesis uses Kogge-Stone carry lookahead,
+which gained about 150 ps on the longest sums. Together they took the slice
+to -18.7 ps, and the RTL of slice-synth-2 placed at +30.5 ps (slice-place-3),
+with the worst path in a calibration lane::
+
+    Endpoint: u_datapath.g_lane[1].u_calibrate.partial_imaginary_sum[8]_reg
+    911.5   data arrival time
+    941.9   data required time
+     30.5   slack (MET)
+
+2.3 top-place-1 and top-place-2: crossing constraints
+-----------------------------------------------------
+
+The first top placement missed by 846 ps, on six endpoints that all came from
+gaps in the constraints: the register port's crossing was timed as a
+synchronous path, and ``scan_en`` was timed at 1 GHz into the slices. The SDC
+then gained a one-cycle maximum delay on both directions of the crossing and
+the flow-mode bound on ``scan_en``. The next run (top-place-2) left one
+violation::
+
+    Startpoint: ahb_hresetn (input port clocked by fabric_clk)
+    Endpoint: u_regs.u_ahb_core.u_fabric_reset_sync.stage1_reg
+    1319.8   data arrival time
+     984.2   data required time
+    -335.5   slack (VIOLATED)
+
+The pin carries the AHB budget of 1.25 ns, so no bound of one core cycle from
+it can be met, and its path reached the synchroniser through a gate. The RTL
+now registers ``ahb_hresetn`` in the fabric domain and synchronises that
+register into the core domain. The worst functional path of top-place-2 was
++16.2 ps, on ``u_input.arranged_data[32]_reg``.
