@@ -17,5 +17,6 @@ ci:
 include flow/common/common.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
+include flow/signoff.mk
 
 FORCE:
