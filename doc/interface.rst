@@ -317,7 +317,10 @@ queue. The rule is derived in the Specification, section 3.2.
 
 Two symbols can be held at once, one in each buffer half. A new symbol is
 admitted only when a half is free, which happens 516 cycles after the request
-for the fourth distinct antenna of the older symbol is accepted. In steady
+for the fourth distinct antenna of the older symbol is accepted. A symbol
+that waits only for that half is opened (its ``in_sop`` beat accepted) at
+most two edges after the half becomes free, that is at the latest 518 edges
+after the accepting edge of that request. In steady
 traffic ``in_ready`` is low for the two cycles after an ``in_sop`` beat is
 accepted and for at least three cycles between the last beat of a symbol and
 the next ``in_sop`` beat, and it can toggle in every cycle while no symbol is

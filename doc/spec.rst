@@ -265,8 +265,9 @@ any count stands at two.
 3.4 Slice Pipeline
 ------------------
 
-The slice pipeline at ``CAL_MULTIPLIERS`` = 4 is given in the following table.
-A subcarrier can enter in every cycle.
+The slice pipeline is given in the following table for ``CAL_MULTIPLIERS``
+= 4, where a subcarrier can enter in every cycle. Section 12 explains why the
+design uses 2, where the calibration stages take two cycles a subcarrier.
 
 ========  ====================  ==============================================
 Stage     Register              Content
@@ -943,10 +944,21 @@ and is never overridden at the instance. At 4 a slice takes one subcarrier a
 cycle. At 2 or 3 it takes one every two cycles, so 3 brings no gain over 2.
 At 2 only one-layer symbols are slowed, to half rate, and they still
 enter in 1,024 cycles at 4,096 bins, well inside the 2,048 cycles of read-out,
-so the read side keeps setting the symbol rate. The design uses 4, which
-keeps every layer count at full input rate without pacing, within the planned
-cell count. The value of 2 remains the fallback if the slice does not meet
-its area or its SLVT limit.
+so the read side keeps setting the symbol rate.
+
+The first synthesis gave the following slice sizes, from a quick mapping of
+the same RTL at each value.
+
+==================  ============  =============
+CAL_MULTIPLIERS     Cells         Area (um²)
+==================  ============  =============
+4                   33,252        4,090
+3                   27,556
+2                   20,707
+==================  ============  =============
+
+The design uses 2, the value nearest the planned 24,000 cells. The flow's
+synthesis of the slice then gives 22,800 cells, 4,065 of them flip-flops.
 
 The slice outline is derived from the synthesised netlist. The 53%
 utilisation holds for the routed slice, scan flip-flops, hold buffers, tree

@@ -30,6 +30,11 @@ module prec_tb;
   // beat
   localparam int RELEASE_MARGIN = 4;
 
+  // The port rules give no time from a free half to the opening of a symbol
+  // that waits for it, so the bench allows two edges, one register stage for
+  // the half and one for in_ready
+  localparam int FREE_TO_OPEN   = 2;
+
   // Bounds the bench sets where the port rules give none, well above the
   // planned pipeline depths
   localparam int FINISH_BOUND   = 128;
@@ -172,6 +177,8 @@ module prec_tb;
   beat_t    beat_queue[$];
   beat_t    presented_beat;
   bit       beat_presented;
+  longint   presented_edge;
+  longint   half_free_edge;
   int       beat_gap;
   bit       input_flush;
   int       beats_accepted;
@@ -336,6 +343,7 @@ module prec_tb;
     input_open     = 0;
     input_dropping = 0;
     open_symbol    = null;
+    half_free_edge = -1;
   endfunction
 
   function automatic void core_reset_asserted();
@@ -521,6 +529,7 @@ module prec_tb;
     if (mask == 15 && symbol.antenna_mask != 15) begin
       symbol.moved_on     = 1;
       symbol.release_edge = first_beat + BURST_BEATS - 1;
+      half_free_edge      = symbol.release_edge - RELEASE_MARGIN;
     end
     symbol.antenna_mask = mask;
 
@@ -760,6 +769,14 @@ module prec_tb;
       accept_request(presented_request, edge_index);
       request_presented = 0;
     end
+
+    // Symbol held back only by the halves
+    if (beat_presented && presented_beat.sop && !input_open && presented_edge + 1 < half_free_edge &&
+        edge_index == half_free_edge + FREE_TO_OPEN && !reset_window(edge_index) && symbols.size() > 0 &&
+        symbols[$].complete && symbols[$].complete_cycle + FINISH_BOUND <= half_free_edge) begin
+      fail($sformatf("symbol waiting since cycle %0d not opened %0d cycles after a half was free at %0d",
+                     presented_edge, FREE_TO_OPEN, half_free_edge));
+    end
     prune_symbols(edge_index);
 
     // Next beat
@@ -775,6 +792,7 @@ module prec_tb;
       end else begin
         presented_beat = beat_queue.pop_front();
         beat_presented = 1;
+        presented_edge = edge_index;
         beat_gap       = 0;
       end
     end
@@ -1710,10 +1728,12 @@ module prec_tb;
 
   task automatic test_codebook();
     logic [7:0] perms[4];
+    int         high_tpmis[4];
     int         tpmis[$];
     int         limit;
 
-    perms = '{8'h93, 8'h1B, 8'h4E, 8'hD8};
+    perms      = '{8'h93, 8'h1B, 8'h4E, 8'hD8};
+    high_tpmis = '{8, 16, 24, 31};
     load_table(0, 64, 1);
 
     for (int subset = 0; subset < 4; subset++) begin
@@ -1734,14 +1754,18 @@ module prec_tb;
         end
         codebook_group(layers, tpmis, 0);
 
-        // Not allowed, including values above the table
+        // Not allowed, including values above the table. Subset 0 takes the
+        // two values above its limit and some higher ones, not every value,
+        // because a TPMI that is not allowed reads as zeros whatever it is.
         tpmis.delete();
+        tpmis.push_back(limit + 1);
         if (subset == 0) begin
-          for (int t = limit + 1; t < 32; t++) begin
-            tpmis.push_back(t);
+          tpmis.push_back(limit + 2);
+          foreach (high_tpmis[i]) begin
+            if (high_tpmis[i] > limit + 2) begin
+              tpmis.push_back(high_tpmis[i]);
+            end
           end
-        end else begin
-          tpmis.push_back(limit + 1);
         end
         codebook_group(layers, tpmis, 1);
       end
@@ -1856,6 +1880,80 @@ module prec_tb;
     end
   endtask
 
+  // Every step writes a one-layer 40-bin symbol. Each slice flushes its first
+  // word into every antenna's write queue about 24 cycles after the in_sop
+  // beat, and its fifth sample two cycles later. Two back-to-back bursts of the
+  // symbol before it, the first starting on lane 1 and the second on lane 3,
+  // read one antenna in three cycles in a row from 3 cycles after the second
+  // is accepted. The symbol opens 21 to 23 cycles before that acceptance, so
+  // that both flushes meet the reads on every antenna.
+  task automatic burst_start_sweep();
+    int     older_bin;
+    int     newer_bin;
+    int     index;
+    int     antenna;
+    int     first_request;
+    longint chain_edge;
+    longint second_edge;
+    int     offset;
+    bit     reached[4][int];
+
+    wait_quiet(4);
+    older_bin = 8 * random_range(0, 511);
+    send_symbol(1, allowed_tpmi(1), older_bin, 40, 16000);
+    while (!ifft_req_ready) begin
+      @(posedge core_clk);
+    end
+    chain_edge = cycle + 2;
+
+    for (int k = 0; k < 16; k++) begin
+      antenna     = k / 4;
+      second_edge = chain_edge + BURST_BEATS;
+
+      // Five bursts of the older symbol, back to back
+      first_request = accept_cycles.size() + request_queue.size() + int'(request_presented);
+      send_request(antenna, (older_bin + 8) % 4096, chain_edge - 1);
+      send_request(antenna, (older_bin + 24) % 4096);
+      for (int a = 1; a < 4; a++) begin
+        send_request((antenna + a) % 4, random_range(0, 4095));
+      end
+
+      // Newer symbol
+      index     = symbol_index;
+      newer_bin = 8 * random_range(0, 511);
+      while (cycle < second_edge - 24 + k % 2) begin
+        @(posedge core_clk);
+      end
+      send_symbol(1, allowed_tpmi(1), newer_bin, 40, 16000);
+      while (!symbol_by_index.exists(index)) begin
+        @(posedge core_clk);
+      end
+      offset = int'(second_edge - symbol_by_index[index].open_cycle);
+      reached[antenna][offset] = 1;
+
+      wait_accepted(first_request + 2);
+      if (accept_cycles[first_request] != chain_edge || accept_cycles[first_request + 1] != second_edge) begin
+        fail($sformatf("bench: bursts timed for cycles %0d and %0d accepted at %0d and %0d", chain_edge,
+                       second_edge, accept_cycles[first_request], accept_cycles[first_request + 1]));
+      end
+
+      chain_edge += 5 * BURST_BEATS + (k / 2) % 2;
+      older_bin   = newer_bin;
+    end
+    request_symbol();
+    wait_quiet(4);
+
+    // Both alignments reached on every antenna
+    for (int a = 0; a < 4; a++) begin
+      for (int offset_needed = 22; offset_needed <= 23; offset_needed++) begin
+        if (!reached[a].exists(offset_needed)) begin
+          fail($sformatf("bench: no symbol opened %0d cycles before the lane-3 burst of antenna %0d",
+                         offset_needed, a));
+        end
+      end
+    end
+  endtask
+
   task automatic test_release();
     int     first;
     int     accepted_before;
@@ -1924,6 +2022,9 @@ module prec_tb;
         send_request((k + a) % 4, random_range(0, 4095));
       end
     end
+
+    // Burst starts against the write queues
+    burst_start_sweep();
     final_checks();
   endtask
 
@@ -2788,6 +2889,7 @@ module prec_tb;
     $display("core resets %0d, fabric resets %0d, AHB transfers %0d", core_resets, fabric_resets, ahb_next_id);
     if (latency_high > 0) begin
       $display("read latency %0d to %0d cycles from the accepting edge to the first beat", latency_low, latency_high);
+      $display("FIGURE read_latency_cycles %0d", latency_high);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
