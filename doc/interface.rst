@@ -501,13 +501,13 @@ counts every accepted IFFT request.
 7.1 Core Reset
 --------------
 
-``core_rst_n`` is asserted asynchronously. The reset takes effect at every
-core register at the fifth ``core_clk`` edge after the fall, when it has
-passed the three stages of the top's reset pipeline and the slice's pin
-register. Until then the ports still run, and a beat accepted or a burst sent
-in those cycles is lost. The release passes the two-stage synchroniser and
-four pipeline stages, so the core logic runs again from the seventh edge
-after ``core_rst_n`` rises.
+``core_rst_n`` is asserted asynchronously. The assertion bypasses the top's
+reset pipeline, so the reset takes effect at every core register by the
+second ``core_clk`` edge after the fall (the first edge in the top, the
+second behind each slice's pin register), and no port accepts a transfer
+after that. A beat accepted or a burst sent before it is lost. The release
+passes the two-stage synchroniser and four pipeline stages, so the core logic
+runs again from the seventh edge after ``core_rst_n`` rises.
 
 A core reset alone has the following effects:
 

@@ -633,7 +633,9 @@ released after two ``core_clk`` edges. A pipeline of four registers without
 reset follows. Its third stage drives the slices, which register it once more
 at their pin, and its fourth stage drives the top's units, so that top and
 slices leave reset on the same edge, six edges after the pin is released.
-``scan_mode`` holds the synchroniser's output released. Every core register
+Both stages are ANDed with the synchroniser's output, so the assertion
+bypasses the pipeline and reaches every core register by the second edge
+after the pin falls. ``scan_mode`` holds the synchroniser's output released. Every core register
 has a synchronous active-low reset, or no reset when a valid flag with one
 guards it. Clock gates are enabled while the reset is asserted, so that gated
 registers also see it (design review R13).
@@ -642,8 +644,9 @@ The fabric releases ``ahb_hresetn`` on a ``fabric_clk`` edge, as AHB-Lite
 requires, so the fabric domain takes it directly as a synchronous reset
 under the AHB input budget, and ``HREADYOUT`` resets high. A synchroniser on
 that side would lose a transfer in the first cycles after release (design
-review R6). ``ahb_hresetn`` is synchronised only where it enters the core
-domain.
+review R6). ``ahb_hresetn`` is registered once in the fabric domain and that register
+is synchronised where it enters the core domain, so that the synchroniser's
+first stage sees a single fabric flip-flop.
 
 What a reset of either domain alone does, and the minimum length of each
 reset with its derivation, are given in the Interface Specification,

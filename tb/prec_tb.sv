@@ -17,10 +17,10 @@ module prec_tb;
   localparam int READY_BEATS    = 9;
   localparam int BURST_BEATS    = 512;
 
-  // A core reset takes effect at the fifth edge after the pin falls and
+  // A core reset takes effect by the second edge after the pin falls and
   // clears ifft_data two cycles later. After the pin rises, the ready outputs
   // stay low for seven edges and in_ready rises at the eighth or ninth.
-  localparam int RESET_FALL     = 5;
+  localparam int RESET_FALL     = 2;
   localparam int RESET_TAIL     = 7;
   localparam int DATA_CLEAR     = 2;
   localparam int READY_RISE     = 8;

@@ -50,6 +50,7 @@ module prec_top (
   logic [3:0]   reset_pipe;
   logic         slice_rst_n;
   logic         rst_n;
+  logic         checks_enabled;
 
   logic [1:0]   cfg_subset;
   logic [7:0]   cfg_perm;
@@ -110,8 +111,15 @@ module prec_top (
     reset_pipe <= {reset_pipe[2:0], core_rst_n_sync};
   end
 
-  assign slice_rst_n = reset_pipe[2];
-  assign rst_n       = reset_pipe[3];
+  // Release follows the pipeline, but assertion bypasses it, so that no port
+  // keeps accepting transfers for the pipeline's length after the pin falls,
+  // and the pipeline's unknown state after power-up never reaches a unit.
+  assign slice_rst_n = reset_pipe[2] & core_rst_n_sync;
+  assign rst_n       = reset_pipe[3] & core_rst_n_sync;
+
+  // Assertions also wait for the pin, which is low from the start while the
+  // synchroniser is unknown until its first edge. This feeds only assertions.
+  assign checks_enabled = rst_n & core_rst_n;
 
   // ==========================================================================
   // Symbol input and dispatch
@@ -120,6 +128,7 @@ module prec_top (
   prec_top_input u_input (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .checks_enabled   (checks_enabled),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_sop           (in_sop),
@@ -160,6 +169,7 @@ module prec_top (
   prec_top_read u_read (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+    .checks_enabled     (checks_enabled),
     .ifft_req_valid     (ifft_req_valid),
     .ifft_req_ready     (ifft_req_ready),
     .ifft_req_antenna   (ifft_req_antenna),

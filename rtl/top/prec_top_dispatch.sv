@@ -7,6 +7,7 @@ module prec_top_dispatch #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 checks_enabled,
 
   // Arranged beat and this slice's entries
   input  logic [8:0][31:0]     arranged_data,
@@ -104,6 +105,8 @@ module prec_top_dispatch #(
   ) u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+
+    .checks_enabled (checks_enabled),
     .write_count (entry_count),
     .write_data  (entries),
     .pop         (pop),

@@ -7,6 +7,7 @@ module prec_top_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  checks_enabled,
   input  logic [2:0]            write_count,
   input  logic [3:0][WIDTH-1:0] write_data,
   input  logic                  pop,
@@ -56,7 +57,7 @@ module prec_top_fifo #(
 
   // Overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_enabled) begin
       assert (level_next <= 5'd8);
       assert (!(pop && level == 4'd0));
     end

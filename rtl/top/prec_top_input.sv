@@ -5,6 +5,7 @@
 module prec_top_input (
   input  logic           core_clk,
   input  logic           rst_n,
+  input  logic           checks_enabled,
 
   // Symbol input
   input  logic           in_valid,
@@ -117,6 +118,7 @@ module prec_top_input (
   prec_top_mapper_symbol u_symbol (
     .clk              (core_clk),
     .rst_n            (rst_n),
+
     .pin_valid        (pin_valid),
     .pin_sop          (pin_sop),
     .pin_layers       (pin_layers),
@@ -166,6 +168,7 @@ module prec_top_input (
   prec_top_mapper_select u_select (
     .clk             (core_clk),
     .rst_n           (rst_n),
+
     .track_valid     (track_valid),
     .track_first     (track_first),
     .track_short     (track_short),
@@ -200,6 +203,7 @@ module prec_top_input (
   prec_top_codebook u_codebook (
     .clk            (core_clk),
     .rst_n          (rst_n),
+
     .symbol_open    (symbol_open),
     .open_start_bin (symbol_start_bin),
     .open_layers    (open_layers),
@@ -259,6 +263,8 @@ module prec_top_input (
     ) u_dispatch (
       .clk             (core_clk),
       .rst_n           (rst_n),
+
+      .checks_enabled  (checks_enabled),
       .arranged_data   (arranged_data),
       .arranged_layers (arranged_layers),
       .entry_count     (select_count[s]),
@@ -290,7 +296,7 @@ module prec_top_input (
     end
 
     always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (checks_enabled) begin
         assert (queued <= 2'd2);
       end
     end

@@ -5,6 +5,7 @@
 module prec_top_read (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         checks_enabled,
 
   input  logic         ifft_req_valid,
   output logic         ifft_req_ready,
@@ -51,6 +52,8 @@ module prec_top_read (
   prec_top_read_halves u_halves (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+
+    .checks_enabled   (checks_enabled),
     .symbol_open      (symbol_open),
     .symbol_start_bin (symbol_start_bin),
     .symbol_bins      (symbol_bins),
@@ -69,6 +72,8 @@ module prec_top_read (
   prec_top_read_request u_request (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+
+    .checks_enabled     (checks_enabled),
     .ifft_req_valid     (ifft_req_valid),
     .ifft_req_ready     (ifft_req_ready),
     .ifft_req_antenna   (ifft_req_antenna),
@@ -94,6 +99,7 @@ module prec_top_read (
   prec_top_read_mask u_mask (
     .core_clk          (core_clk),
     .rst_n             (rst_n),
+
     .command_valid     (command_valid),
     .burst_active      (burst_active),
     .command_start_bin (command_start_bin),
@@ -107,6 +113,7 @@ module prec_top_read (
   prec_top_read_rotate u_rotate (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+
     .ret_data      (ret_data),
     .beat_valid    (beat_valid),
     .lane_mask     (lane_mask),

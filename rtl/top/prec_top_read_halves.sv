@@ -7,6 +7,7 @@ module prec_top_read_halves
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        checks_enabled,
 
   input  logic        symbol_open,
   input  logic [11:0] symbol_start_bin,
@@ -111,7 +112,7 @@ module prec_top_read_halves
 
   // Done ordering checks
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (checks_enabled) begin
       assert ((done_to_0 == '0) || (claimed[0] && !finished[0] && !(&done_seen_0)))
         else $error("slice done for half 0 while it is not being written");
       assert ((done_to_1 == '0) || (claimed[1] && !finished[1] && !(&done_seen_1)))
@@ -165,7 +166,7 @@ module prec_top_read_halves
 
   // Claim check
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (checks_enabled) begin
       assert (!symbol_open || write_half_free)
         else $error("symbol opened on a half that is not free");
     end
@@ -219,7 +220,7 @@ module prec_top_read_halves
 
   // Release check
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (checks_enabled) begin
       assert (!last_antenna || !release_pending)
         else $error("half release requested while another is pending");
     end

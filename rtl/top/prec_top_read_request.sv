@@ -7,6 +7,7 @@ module prec_top_read_request
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        checks_enabled,
 
   input  logic        ifft_req_valid,
   output logic        ifft_req_ready,
@@ -119,7 +120,7 @@ module prec_top_read_request
 
   // Accept checks
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (checks_enabled) begin
       assert (!request_valid || !burst_active || beat_count == 9'(BURST_BEATS - 1))
         else $error("read request accepted into a running burst");
       assert (!request_valid || symbol_ready)
