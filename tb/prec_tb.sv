@@ -1611,7 +1611,11 @@ module prec_tb;
     logic [255:0] expected;
     int           key;
     key      = request * 512 + beat;
-    expected = vector_lookup.exists(key) ? vector_lookup[key] : '0;
+    // Read only a listed beat, an unlisted key would take the array's default
+    expected = '0;
+    if (vector_lookup.exists(key)) begin
+      expected = vector_lookup[key];
+    end
     if (ifft_data != expected) begin
       fail($sformatf("vector request %0d beat %0d: got %064h, expected %064h", request, beat, ifft_data, expected));
     end
