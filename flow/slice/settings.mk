@@ -80,3 +80,70 @@ export SLICE_PLACE_LAYERS   = M2-M6
 export SLICE_SCAN_BAND  = 10.0
 export SLICE_SCAN_LEAF  = BUFx6f_ASAP7_75t_L 16
 export SLICE_SCAN_TRUNK = BUFx12f_ASAP7_75t_L 8
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# BUFx12 throughout, with a BUFx16f root at the pin. Leaves under the clock
+# gates take about 20 registers each. Gates start at ICGx4 and are then
+# sized among the five drives for balance.
+export SLICE_CTS_BUFFER       = BUFx12_ASAP7_75t_L
+export SLICE_CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
+export SLICE_CTS_LEAF_SINKS   = 20
+export SLICE_CTS_GATE_CELLS   = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+                                ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export SLICE_CTS_GATE_START   = ICGx4_ASAP7_75t_L
+export SLICE_CTS_SRAM_LEVELS  = 3
+export SLICE_CTS_WIRE_LAYER   = M5
+export SLICE_CTS_LAYERS       = M4-M6
+
+# Margins in ps. Setup lost 28 ps from placement's wires to the global
+# route's on the calibration multipliers, so the tree stage leaves 30.
+export SLICE_CTS_SETUP_MARGIN = 30
+export SLICE_CTS_HOLD_MARGIN  = 10
+
+# Delay cells for hold repair only
+export SLICE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# At a flat 0.25 the global route left M4 and M5 under a tenth used while
+# M2 and M3 carried a fifth. Tighter M2 and M3 move some of that demand up,
+# where wires are faster and the detailed router has room around the pins.
+export SLICE_ROUTE_ADJUSTMENTS           = M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1
+export SLICE_ROUTE_CONGESTION_ITERATIONS = 50
+
+# Repair on the global route's wires, margins in ps. Extraction later moves
+# a few scan paths up to 14 ps closer to hold than the global route's wires
+# showed, and the top's flat timing loses another 4 to 6 inside a block.
+export SLICE_ROUTE_SETUP_MARGIN          = 0
+export SLICE_ROUTE_HOLD_MARGIN           = 20
+
+# Least setup slack in ps at global route for detailed routing to start.
+# Extraction has read 25 ps better than the global route's wires here.
+export SLICE_ROUTE_SETUP_FLOOR           = -15
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+export SLICE_FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export SLICE_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The SRAM has no layout in the kit and stays a black box in the GDS
+SLICE_FINISH_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_FINISH_LAYOUTS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SLICE_FINISH_BLACK_BOX  = fakeram_256x128
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+
+export SLICE_VIEWS_DIR ?= $(SLICE_DIR)/views
+SLICE_VIEWS_LIBS_SS = $(LIBS_SS)
+SLICE_VIEWS_LIBS_TT = $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(SRAM_LIB)
+SLICE_VIEWS_LIBS_FF = $(LIBS_FF)

@@ -89,15 +89,89 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.stamp
 	  $(PYTHON) flow/py/layout_image.py $(SLICE_DIR)/4_place.def $(SLICE_DIR)/reports/4_place.png)
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+$(SLICE_DIR)/5_cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/clock.tcl \
+	  flow/slice/reports.tcl flow/slice/cts.tcl $(call stage_settings,SLICE_PLACE_) \
+	  $(call stage_settings,SLICE_CTS_) $(call stage_settings,SLICE_HOLD_)
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.stamp
+	$(call run_logged,$(SLICE_LOGS)/5_cts.log,$(OPENROAD_RUN) flow/slice/cts.tcl)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(SLICE_DIR)/6_route.stamp: $(SLICE_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/reports.tcl \
+	  flow/slice/route.tcl $(call stage_settings,SLICE_PLACE_) $(call stage_settings,SLICE_CTS_) \
+	  $(call stage_settings,SLICE_HOLD_) $(call stage_settings,SLICE_ROUTE_)
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_route.stamp
+	$(call run_logged,$(SLICE_LOGS)/6_route.log,$(OPENROAD_RUN) flow/slice/route.tcl)
+
+# ============================================================================
+# Fill, final database, GDS and picture
+# ============================================================================
+
+$(SLICE_DIR)/7_final.stamp: $(SLICE_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/reports.tcl \
+	  flow/slice/finish.tcl $(call stage_settings,SLICE_FINISH_)
+
+$(SLICE_DIR)/7_final.odb: $(SLICE_DIR)/7_final.stamp
+	$(call run_logged,$(SLICE_LOGS)/7_1_finish.log,$(OPENROAD_RUN) flow/slice/finish.tcl)
+
+$(SLICE_DIR)/7_final.gds: $(SLICE_DIR)/7_final.odb flow/py/stream_gds.py flow/py/routed_image.py
+	$(call run_logged,$(SLICE_LOGS)/7_2_gds.log,$(PYTHON) flow/py/stream_gds.py \
+	  $(SLICE_DIR)/7_final.def $@ --top prec_slice --technology $(SLICE_FINISH_TECHNOLOGY) \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --layouts $(SLICE_FINISH_LAYOUTS) \
+	  --black-boxes '$(SLICE_FINISH_BLACK_BOX)')
+	$(call run_logged,$(SLICE_LOGS)/7_3_image.log,$(PYTHON) flow/py/routed_image.py \
+	  $(SLICE_DIR)/7_final.def $(SLICE_DIR)/reports/7_final.png --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF))
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+
+# Each corner's model is written in a session of its own
+SLICE_VIEWS := $(addprefix $(SLICE_VIEWS_DIR)/,prec_slice.lef prec_slice.v \
+                 prec_slice_ss.lib prec_slice_tt.lib prec_slice_ff.lib)
+
+$(SLICE_VIEWS_DIR)/views.stamp: $(SLICE_DIR)/7_final.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_DIR)/7_final.spef $(SLICE_SDC) flow/slice/views.tcl \
+	  $(call stage_settings,SLICE_VIEWS_)
+
+$(SLICE_VIEWS) &: $(SLICE_VIEWS_DIR)/views.stamp
+	$(call run_logged,$(SLICE_LOGS)/8_views_ss.log,SLICE_VIEW_CORNER=ss SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_SS)' \
+	  $(OPENROAD_RUN) flow/slice/views.tcl)
+	$(call run_logged,$(SLICE_LOGS)/8_views_tt.log,SLICE_VIEW_CORNER=tt SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_TT)' \
+	  $(OPENROAD_RUN) flow/slice/views.tcl)
+	$(call run_logged,$(SLICE_LOGS)/8_views_ff.log,SLICE_VIEW_CORNER=ff SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_FF)' \
+	  $(OPENROAD_RUN) flow/slice/views.tcl)
+
+# ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice ci-slice clean-slice
+.PHONY: synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice final-slice views-slice
+.PHONY: slice signoff-slice ci-slice clean-slice
 
 synth-slice:     $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 pdn-slice:       $(SLICE_DIR)/3_pdn.odb
 place-slice:     $(SLICE_DIR)/4_place.odb
+cts-slice:       $(SLICE_DIR)/5_cts.odb
+route-slice:     $(SLICE_DIR)/6_route.odb
+final-slice:     $(SLICE_DIR)/7_final.gds
+views-slice:     $(SLICE_VIEWS)
+slice:           final-slice views-slice
+
+# Sign-off reads the final database and GDS; it takes long, so it is no
+# part of slice
+signoff-slice: slice
+	signoff run signoff/prec_slice.toml --out $(BUILD)/signoff/prec_slice
 
 # CI stops at global placement, where the floorplan, grid and constraint
 # checks have all run once
