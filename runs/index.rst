@@ -90,6 +90,33 @@ tree. Area is the standard-cell area without macros.
      -
      - 4,774
      - 32,567 placed
+   * - top-place-3
+     - placement, scan stitched
+     - 0
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - slice-route-1
+     - detailed route
+     - +33.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,013
+     - 27,551 placed
+   * - slice-signoff-1
+     - sign-off
+     - +33.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,013
+     - 21,577 logic
 
 2 Records
 =========
@@ -164,3 +191,75 @@ it can be met, and its path reached the synchroniser through a gate. The RTL
 now registers ``ahb_hresetn`` in the fabric domain and synchronises that
 register into the core domain. The worst functional path of top-place-2 was
 +16.2 ps, on ``u_input.arranged_data[32]_reg``.
+
+2.4 slice-route-1: clock tree and hold
+--------------------------------------
+
+The stock tree put the SRAMs and the clock gates on one macro tree, with
+latencies from 224 to 696 ps (``Total number of Buffers Inserted: 583``,
+skew 472.61 ps). With the SRAM clock pins left off the tree, the gate enables
+lost about 200 ps. The tree is now built in three parts. The SRAM clock pins
+are taken off before the tree and driven afterwards by a BUFx12 each, four
+levels above the nearest register leaf, so the SRAMs are clocked 72 to 83 ps
+early at SS. Each clock gate drives its registers through one level of
+BUFx12 leaves, and the gates are resized from ICGx4 after the tree to bring
+their registers to the ungated mean. Balanced with the registers, the SRAMs'
+50 ps input hold had needed 4 to 5 buffers on each of 641 input pins and
+stopped hold repair (``[ERROR RSZ-0060] Max buffer count reached``). With
+the early SRAM clock and the kit's delay cells allowed for hold, repair
+inserted 1,932 cells at the tree and 2,470 at global route with a 20 ps
+margin, which extraction needed (a 10 ps margin left -3.0 ps on a scan input).
+
+The following table gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Utilisation
+   * - clock tree
+     - +37.4
+     - +11.2
+     - +10.0
+     - 51.6%
+   * - global route, before repair
+     - +8.9
+     - +9.5
+     - -0.8
+     - 51.6%
+   * - final, extracted
+     - +33.9
+     - +17.8
+     - +11.3
+     - 52.8%
+
+Detailed routing converged from 4,208 violations to 0 in five iterations.
+Hold buffers are 4,446 cells, mostly on scan links that cross between clock
+leaves; reordering the chains by leaf would cut them and is not done yet.
+
+2.5 slice-signoff-1: first whole sign-off run of the slice
+----------------------------------------------------------
+
+The sign-off command ran every check on the routed slice. It passed 25,
+among them timing in both modes at SS, TT and FF (setup +33.9 ps, hold
++11.3 ps), equivalence, crossings, DRC (0 markers beyond the stock ones),
+LVS, IR drop (0.40%), coverage (100% of lines, 99.2% of branches) and
+mutants. It failed three::
+
+    FAIL  gatesim      0 of 24 items passed
+          %Error: prec_top_input.sv:294: Assertion failed in prec_tb.dut.u_input.g_slice[3]
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst place1442/A 0.3216 ns (at most 0.32)
+    ERROR record       runs/signoff.csv has no row for prec_slice
+
+The gate-level runs start from random states, and the top's reset pipeline
+held unknown values for its first edges, so an assertion fired and
+``in_ready`` stayed high for five edges of the power-up reset. The core reset
+now bypasses the pipeline on assertion, and assertions wait for the pin. A
+second gate-level run then failed only ``test=vectors``, on a bench lookup
+that Verilator evaluates before its ``exists()`` test; the bench was fixed,
+and that run passes on both netlists from all four starts. The slew misses
+and the record remain open.

@@ -22,10 +22,16 @@ north-east corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement of both levels are in place; clock trees, routing,
-GDS and the full sign-off run are the next work. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The slice is routed to GDS and its first
+whole sign-off run (`slice-signoff-1`) passed 25 checks: timing at every
+corner and mode, equivalence, structure, crossings, DRC, LVS, routing, power,
+IR drop, coverage and mutants. It failed on the gate-level runs (the reset
+pipeline's unknown state after power-up, fixed in the RTL, and a bench lookup,
+fixed in the bench; not yet rerun in a whole run), on six pins 1.6 ps over the 320 ps slew limit, and on the
+missing run record. The top is placed with scan; its clock tree, routing and
+sign-off are the next work. Every open item stands in `signoff/pending`.
+
+![Routed slice](doc/images/prec_slice_route.png)
 
 ## Targets and results
 
@@ -33,18 +39,19 @@ Each figure names the run that produced it; `runs/index.rst` holds the runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +30.5 ps, top +16.2 ps on the worst functional path, at placement with ideal clocks | `slice-place-3`, `top-place-2` |
-| Hold at FF | no violation | not run yet | |
-| Cells per slice | about 24,000 | 22,800 at synthesis (CAL_MULTIPLIERS = 2) | `slice-synth-2` |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | slice +33.9 ps routed and extracted; top 0 ps TNS at placement | `slice-signoff-1`, `top-place-3` |
+| Hold at FF and SS | no violation | slice +11.3 ps at FF, +17.8 ps at SS; top not routed | `slice-signoff-1` |
+| Cells per slice | about 24,000 | 21,577 logic cells (CAL_MULTIPLIERS = 2) | `slice-signoff-1` |
 | Cells at the top | about 16,000 (ceiling 32,000) | 32,043 at synthesis | `top-place-2` |
-| SRAMs | 40 | 40 (5 per slice) | `slice-place-3` |
-| Slice utilisation | 53% routed | 50.2% at placement | `slice-place-3` |
+| SRAMs | 40 | 40 (5 per slice) | `slice-signoff-1` |
+| Slice utilisation | 53% routed | 52.8% | `slice-signoff-1` |
 | Channels between slices | at most 12 um | 11.988 um, all six | `top-place-2` |
 | Notch | about a fifth | 18.95% | `top-place-2` |
-| SLVT share | at most 28% | 0% (LVT only) | `slice-place-3` |
-| Static IR drop | 3% in total | not measured yet | |
+| SLVT share | at most 28% | 0% (LVT only) | `slice-signoff-1` |
+| Static IR drop | 3% in total, 1.5% per level | slice 0.40%; top not measured | `slice-signoff-1` |
 | Read latency | at most 10 cycles | 9 cycles in every burst | bench `test=workload` |
 | Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | bench `test=workload` |
+| Slice power | | 29.4 mW, 23.1 mW of it in the SRAMs at 1.8 mW each (estimate) | `slice-signoff-1` |
 
 ## Layout of the repository
 
