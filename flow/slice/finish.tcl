@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# finish.tcl    Slice fill, final database and extracted timing
+# finish.tcl    Slice fill and extracted timing, the ECO's starting point
 # ----------------------------------------------------------------------------
 
 set build $::env(SLICE_DIR)
@@ -26,14 +26,12 @@ global_connect
 check_supplies $reports
 
 # ============================================================================
-# Final database, DEF and netlist
+# Filled database
 # ============================================================================
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
-write_db $build/7_final.odb
-write_def $build/7_final.def
-write_verilog -remove_cells [concat $::env(SLICE_FINISH_FILL_CELLS) $::env(TAP_CELL)] $build/7_final.v
+# Written ahead of extraction, which drops the router's patches. The ECO
+# writes the final database, DEF and netlist.
+write_db $build/7_1_finish.odb
 
 # ============================================================================
 # Extracted timing
@@ -43,14 +41,14 @@ write_verilog -remove_cells [concat $::env(SLICE_FINISH_FILL_CELLS) $::env(TAP_C
 # own, or the fast corner's hold comes out a few ps off
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SLICE_FINISH_RCX_RULES)
-write_spef $build/7_final.spef
-read_spef -corner ss $build/7_final.spef
-read_spef -corner ff $build/7_final.spef
+write_spef $build/7_1_finish.spef
+read_spef -corner ss $build/7_1_finish.spef
+read_spef -corner ff $build/7_1_finish.spef
 
 report_clock_tree
 report_slack
 report_utilisation $::env(SLICE_FINISH_FILL_CELLS)
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_drv.rpt
-report_cell_usage -verbose -file $reports/7_final_cells.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_1_finish_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/7_1_finish_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_1_finish_drv.rpt
+report_cell_usage -verbose -file $reports/7_1_finish_cells.rpt

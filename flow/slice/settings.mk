@@ -140,6 +140,20 @@ SLICE_FINISH_LAYOUTS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 SLICE_FINISH_BLACK_BOX  = fakeram_256x128
 
 # ============================================================================
+# Slew ECO on the filled slice
+# ============================================================================
+
+# Extraction left one net 1.6 ps over the 320 ps slew limit at SS. Drivers
+# of nets whose pins come within the margin (percent of each pin's Liberty
+# limit) are upsized and their nets routed again; slack at either corner may
+# not lose more than the tolerance (ps).
+# The same drive in SLVT is tried first, since it keeps the layout; the
+# SLVT share stays far under its 28% ceiling.
+export SLICE_ECO_SLEW_MARGIN     = 5
+export SLICE_ECO_SLACK_TOLERANCE = 0
+export SLICE_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ============================================================================
 # Views for the top
 # ============================================================================
 

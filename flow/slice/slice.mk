@@ -113,22 +113,33 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_route.stamp
 	$(call run_logged,$(SLICE_LOGS)/6_route.log,$(OPENROAD_RUN) flow/slice/route.tcl)
 
 # ============================================================================
-# Fill, final database, GDS and picture
+# Fill, slew ECO, final database, GDS and picture
 # ============================================================================
 
-$(SLICE_DIR)/7_final.stamp: $(SLICE_DIR)/6_route.odb FORCE
+$(SLICE_DIR)/7_1_finish.stamp: $(SLICE_DIR)/6_route.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/reports.tcl \
 	  flow/slice/finish.tcl $(call stage_settings,SLICE_FINISH_)
 
-$(SLICE_DIR)/7_final.odb: $(SLICE_DIR)/7_final.stamp
+$(SLICE_DIR)/7_1_finish.odb: $(SLICE_DIR)/7_1_finish.stamp
 	$(call run_logged,$(SLICE_LOGS)/7_1_finish.log,$(OPENROAD_RUN) flow/slice/finish.tcl)
 
+# The ECO starts from the filled database and its extraction
+$(SLICE_DIR)/7_final.stamp: $(SLICE_DIR)/7_1_finish.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_DIR)/7_1_finish.spef $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl \
+	  flow/slice/reports.tcl flow/slice/eco_procs.tcl flow/slice/eco.tcl \
+	  $(call stage_settings,SLICE_PLACE_) $(call stage_settings,SLICE_CTS_) \
+	  $(call stage_settings,SLICE_ROUTE_) $(call stage_settings,SLICE_FINISH_) \
+	  $(call stage_settings,SLICE_ECO_)
+
+$(SLICE_DIR)/7_final.odb: $(SLICE_DIR)/7_final.stamp
+	$(call run_logged,$(SLICE_LOGS)/7_2_eco.log,$(OPENROAD_RUN) flow/slice/eco.tcl)
+
 $(SLICE_DIR)/7_final.gds: $(SLICE_DIR)/7_final.odb flow/py/stream_gds.py flow/py/routed_image.py
-	$(call run_logged,$(SLICE_LOGS)/7_2_gds.log,$(PYTHON) flow/py/stream_gds.py \
+	$(call run_logged,$(SLICE_LOGS)/7_3_gds.log,$(PYTHON) flow/py/stream_gds.py \
 	  $(SLICE_DIR)/7_final.def $@ --top prec_slice --technology $(SLICE_FINISH_TECHNOLOGY) \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --layouts $(SLICE_FINISH_LAYOUTS) \
 	  --black-boxes '$(SLICE_FINISH_BLACK_BOX)')
-	$(call run_logged,$(SLICE_LOGS)/7_3_image.log,$(PYTHON) flow/py/routed_image.py \
+	$(call run_logged,$(SLICE_LOGS)/7_4_image.log,$(PYTHON) flow/py/routed_image.py \
 	  $(SLICE_DIR)/7_final.def $(SLICE_DIR)/reports/7_final.png --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF))
 
 # ============================================================================
