@@ -42,6 +42,9 @@ reason = "flops are swapped for scan flops after floorplan and stitched after gl
 
 [[macro]]
 name = "prec_slice"
+lef  = "build/slice/views/prec_slice.lef"
+gds  = "build/slice/7_final.gds"
+lib  = { slow = "build/slice/views/prec_slice_ss.lib", typical = "build/slice/views/prec_slice_tt.lib", fast = "build/slice/views/prec_slice_ff.lib" }
 
 # ============================================================================
 # Port budgets beyond the specification's
@@ -73,3 +76,67 @@ name      = ["ahb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.250]
 output_ns = [0.0, 1.250]
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "prec_slice_input"
+text   = ["queue_head <= head_shift ? queue_tail : push_entry;"]
+reason = "the second descriptor entry is never used, so the head never shifts from the tail. A new symbol needs a free buffer half, and by the time one is free the start entry of the symbol before it has left every dispatch FIFO and popped the queue."
+
+[[coverage.exclude]]
+module = "prec_top_ahb_core"
+text   = ["if (!req_seen) begin"]
+reason = "req and the fabric reset towards the core change on the same fabric edge and pass synchronisers of equal depth, so in simulation the fabric reset term always ends a row commit first. The early exit from TABLE is for silicon, where the two can resolve a cycle apart. The text also matches the same test in the answer state, which the bench covers."
+
+[[coverage.exclude]]
+module = "prec_top_regfile"
+text   = ["default: access_rdata = 32'd0;"]
+reason = "the fabric side launches only the mapped word indices 0 to 10, so access_index never holds 11 to 15. The default gives those codes a defined value."
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave serves bursts as single accesses and treats NONSEQ and SEQ alike, and no register has a field above bit 23"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register defines these bits, and both are zero in the ID value, so they always read as zero"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "the core reset asserts asynchronously and is released through a two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2_reg", "u_regs.fabric_rst_n_reg"]
+reason = "each domain reads the other's reset state through a two-stage synchroniser, to refuse or abandon a register access"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_reg", "u_regs.req_reg"]
+reason = "four-phase request and acknowledge between the AHB slave and the core's register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.req_write_reg", "u_regs.req_wdata[*]_reg", "u_regs.req_index[*]_reg"]
+reason = "the access fields are held while req is high, and the core captures them only once its synchronised req is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata[*]_reg"]
+reason = "the read data is held while ack is high, and the slave captures it only once its synchronised ack is high"

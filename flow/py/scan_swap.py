@@ -2,29 +2,39 @@
 # scan_swap.py    Replace plain flip-flops by their scan twins
 # ----------------------------------------------------------------------------
 
+import argparse
 import re
-import sys
 
 import odb
 
-input_db, output_db = sys.argv[1:3]
+parser = argparse.ArgumentParser()
+parser.add_argument("input_db")
+parser.add_argument("output_db")
+parser.add_argument("--keep", default=None, metavar="REGEX",
+                    help="flip-flops, by instance name, that stay as they are and off the chains")
+args = parser.parse_args()
+
 db = odb.dbDatabase.create()
-odb.read_db(db, input_db)
+odb.read_db(db, args.input_db)
 block = db.getChip().getBlock()
 
 scan_enable = block.findBTerm("scan_en")
 if scan_enable is None or scan_enable.getNet() is None:
-    sys.exit("scan_swap: port scan_en is missing or unconnected")
+    raise SystemExit("scan_swap: port scan_en is missing or unconnected")
 enable_net = scan_enable.getNet()
 
 # DFFHQNx1..x3 and SDFHx1..x3 share CLK, D and QN, so only SE and SI are new
 plain = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(\w+)")
 storage = re.compile(r"(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+")
-masters = {inst.getMaster().getName() for inst in block.getInsts()}
+kept = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()
+        if args.keep and storage.fullmatch(inst.getMaster().getName()) and re.search(args.keep, inst.getName())}
+masters = {inst.getMaster().getName() for inst in block.getInsts() if inst.getName() not in kept}
 others = sorted(name for name in masters if storage.fullmatch(name) and not plain.fullmatch(name))
 if others:
-    sys.exit(f"scan_swap: storage cells other than DFFHQN: {' '.join(others)}")
-flops = [inst for inst in block.getInsts() if plain.fullmatch(inst.getMaster().getName())]
+    raise SystemExit(f"scan_swap: storage cells other than DFFHQN: {' '.join(others)}")
+if args.keep and not kept:
+    raise SystemExit(f"scan_swap: no flip-flop matches --keep {args.keep}")
+flops = [inst for inst in block.getInsts() if plain.fullmatch(inst.getMaster().getName()) and inst.getName() not in kept]
 
 swapped = {}
 for flop in flops:
@@ -46,7 +56,9 @@ for flop in flops:
     swapped[twin.getName()] = swapped.get(twin.getName(), 0) + 1
 
 print(f"scan_swap: {len(flops)} flip-flops swapped")
+for name, master in sorted(kept.items()):
+    print(f"  kept {master} {name}")
 for master, count in sorted(swapped.items()):
     print(f"  {master:24} {count:6}")
 
-odb.write_db(db, output_db)
+odb.write_db(db, args.output_db)

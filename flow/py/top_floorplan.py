@@ -2,6 +2,7 @@
 # top_floorplan.py    L-shaped prec_top outline, slices and pins
 # ----------------------------------------------------------------------------
 
+import math
 import os
 import re
 import sys
@@ -96,20 +97,47 @@ west_column = snap_near(design.micronToDBU(setting("TOP_FP_WEST_COLUMN")), site_
 row1_channel = design.micronToDBU(setting("TOP_FP_ROW1_CHANNEL"))
 row2_channel = design.micronToDBU(setting("TOP_FP_ROW2_CHANNEL"))
 
-# Slice origins are rounded down to the site grid, so that no channel grows
-# past its setting and the reduced revision moves row 2 at least its 5 um
+# A slice's pins lie on its own tracks of their vertical layers, and the top
+# can reach them only where those tracks are its own as well, so a slice's
+# origin is a common multiple of the site width and of those layers' pitches
+slice_grid = site_width
+for mterm in slice_master.getMTerms():
+    for mpin in mterm.getMPins():
+        for shape in mpin.getGeometry():
+            layer = shape.getTechLayer()
+            if layer is not None and layer.getDirection() == "VERTICAL":
+                slice_grid = math.lcm(slice_grid, layer.getPitchX() or layer.getPitch())
+
+# Slice origins are rounded down to that grid, so that no channel grows past
+# its setting
+west_column = snap_down(west_column, slice_grid)
 row1_x = [west_column]
 for _ in range(4):
-    row1_x.append(snap_down(row1_x[-1] + slice_width + row1_channel, site_width))
+    row1_x.append(snap_down(row1_x[-1] + slice_width + row1_channel, slice_grid))
 row2_x = [west_column]
 for _ in range(2):
-    row2_x.append(snap_down(row2_x[-1] + slice_width + row2_channel, site_width))
+    row2_x.append(snap_down(row2_x[-1] + slice_width + row2_channel, slice_grid))
+
+# The reduced revision narrows both row-2 channels by half the notch shift,
+# each rounded up to the grid, so that the strip is never short
+notch_shift = design.micronToDBU(setting("TOP_FP_NOTCH_SHIFT"))
+
+
+def snap_up(value, grid):
+    return -(-value // grid) * grid
+
+
+row2_x = [x - snap_up(notch_shift * index // 2, slice_grid) for index, x in enumerate(row2_x)]
 
 row2_y = snap_near(slice_height + design.micronToDBU(setting("TOP_FP_SPINE_HEIGHT")), row_height)
 die_width = row1_x[-1] + slice_width
 die_height = row2_y + slice_height
 
-notch_x = snap_down(row2_x[-1] + slice_width + design.micronToDBU(setting("TOP_FP_READ_COLUMN")), site_width)
+# The notch edge lies a read column east of row 2 as the base revision places
+# it, and moves west with u_slice_7, so that the read column keeps its width
+moved = snap_up(notch_shift, slice_grid)
+read_column = design.micronToDBU(setting("TOP_FP_READ_COLUMN"))
+notch_x = snap_down(row2_x[-1] + moved + slice_width + read_column, site_width) - moved
 notch_y = snap_near(slice_height + design.micronToDBU(setting("TOP_FP_SPINE_UNDER_NOTCH")), row_height)
 if not (row2_x[-1] + slice_width < notch_x < die_width and slice_height < notch_y < row2_y):
     sys.exit("top_floorplan: the notch does not fit the slice rows")
@@ -131,7 +159,8 @@ core_points = " ".join(f"{microns(x)} {microns(y)}" for x, y in core)
 design.evalTclString(f"initialize_floorplan -site {site.getName()} -die_area {{{die_points}}} -core_area {{{core_points}}}")
 design.evalTclString(f"source {os.environ['TRACKS_TCL']}")
 
-print(f"outline  {microns(die_width)} x {microns(die_height)} um, notch from ({microns(notch_x)}, {microns(notch_y)})")
+print(f"outline  {microns(die_width)} x {microns(die_height)} um, notch from ({microns(notch_x)}, {microns(notch_y)}), "
+      f"slices on a {microns(slice_grid)} um grid")
 
 # ============================================================================
 # Slices

@@ -29,6 +29,7 @@ colours = {
     "u_regs": (40, 160, 70),
     "other": (140, 60, 170),
     "physical": (235, 235, 225),
+    "clock": (20, 20, 20),
     "pin": (220, 20, 20),
 }
 
@@ -49,14 +50,29 @@ def fill(box, colour):
 for obstruction in block.getObstructions():
     fill(obstruction.getBBox(), outside)
 
-# Cells by unit, physical cells faint and drawn first
-instances = sorted(block.getInsts(), key=lambda inst: not inst.getMaster().getType().startswith(("CORE_WELLTAP", "ENDCAP")))
-for inst in instances:
+# Cells by unit, with taps, fill and decaps faint and drawn first, and the
+# clock trunk, taps and leaf buffers drawn last
+def is_physical(master):
+    return master.getType().startswith(("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")) or \
+        master.getName().startswith(("FILLER", "DECAP"))
+
+
+def is_clock(inst):
+    return inst.getName().startswith(("clock_", "clkbuf_"))
+
+
+def drawing_order(inst):
+    return (not is_physical(inst.getMaster()), is_clock(inst))
+
+
+for inst in sorted(block.getInsts(), key=drawing_order):
     master = inst.getMaster()
     if master.getName() == "prec_slice":
         colour = colours["slice"]
-    elif master.getType().startswith(("CORE_WELLTAP", "ENDCAP")):
+    elif is_physical(master):
         colour = colours["physical"]
+    elif is_clock(inst):
+        colour = colours["clock"]
     else:
         colour = colours.get(inst.getName().split(".")[0], colours["other"])
     fill(inst.getBBox(), colour)

@@ -3,11 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # base ships now; reduced gives the IFFT engine a 10 um strip along the
-# notch's inner edge by narrowing both row-2 channels by 5 um
+# notch's inner edge by narrowing both row-2 channels
 TOP_REVISION ?= base
 
 export TOP_DIR       ?= $(BUILD)/top
-export TOP_VIEWS_DIR := $(TOP_DIR)/views
 export TOP_RUN_DIR   := $(TOP_DIR)/$(TOP_REVISION)
 export TOP_SDC       ?= constraints/prec_top.sdc
 
@@ -22,8 +21,24 @@ TOP_RTL ?= rtl/common/prec_pkg.sv \
 # Slice views
 # ============================================================================
 
+# routed: the slice back end's own LEF and Liberty at SS, TT and FF.
+# placed: LEF and SS and FF models made here from the placed slice, with an
+# estimated clock tree. The routed views are taken once they exist.
+ROUTED_SLICE_VIEWS := $(BUILD)/slice/views
+ifneq ($(wildcard $(ROUTED_SLICE_VIEWS)/prec_slice.lef $(ROUTED_SLICE_VIEWS)/prec_slice_ff.lib),)
+TOP_SLICE_VIEWS ?= routed
+else
+TOP_SLICE_VIEWS ?= placed
+endif
+ifeq ($(TOP_SLICE_VIEWS),routed)
+export TOP_VIEWS_DIR := $(ROUTED_SLICE_VIEWS)
+else
+export TOP_VIEWS_DIR := $(TOP_DIR)/views
+endif
+
 export TOP_SLICE_DB  ?= $(BUILD)/slice/4_place.odb
 export TOP_SLICE_SDC ?= constraints/prec_slice.sdc
+export TOP_SLICE_GDS ?= $(BUILD)/slice/7_final.gds
 
 # ============================================================================
 # Synthesis
@@ -46,13 +61,21 @@ export TOP_FP_READ_COLUMN       = 22.0
 export TOP_FP_SPINE_HEIGHT      = 30.0
 export TOP_FP_SPINE_UNDER_NOTCH = 12.0
 export TOP_FP_ROW1_CHANNEL      = 12.0
-ifeq ($(TOP_REVISION),reduced)
-export TOP_FP_ROW2_CHANNEL      = 7.0
-else
 export TOP_FP_ROW2_CHANNEL      = 12.0
+
+# The notch edge moves west by at least this much, and each row-2 channel
+# narrows by half of it, in whole steps of the slices' placement grid
+ifeq ($(TOP_REVISION),reduced)
+export TOP_FP_NOTCH_SHIFT       = 10.0
+else
+export TOP_FP_NOTCH_SHIFT       = 0.0
 endif
 export TOP_FP_SLICE_HALO        = 1.0
 export TOP_FP_TAP_DISTANCE      = 25
+
+# The core reset synchroniser has an asynchronous reset and no scan twin, so
+# its two flops keep their cell and stay off the chains
+export TOP_FP_SCAN_KEEP         = ^u_core_reset\.
 
 # Vertical edges take their pins on M4. The south pins go on M3, because the
 # west column's M5 straps run down to the south edge.
@@ -79,3 +102,73 @@ export TOP_PDN_M7_WIDTH    = 0.544
 export TOP_PLACE_DENSITY  = 0.45
 export TOP_PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL
 export TOP_PLACE_LAYERS   = M2-M7
+
+# ============================================================================
+# Scan chains and enable tree, after global placement
+# ============================================================================
+
+# Three balanced core chains and one fabric chain. No chain may end on the
+# first stage of a prec_sync.
+export TOP_SCAN_CHAINS = core_clk:16,17,18 fabric_clk:19
+export TOP_SCAN_NO_END = \.stage1\b
+export TOP_SCAN_BAND   = 5.0
+export TOP_SCAN_LEAF   = BUFx6f_ASAP7_75t_L 16
+export TOP_SCAN_TRUNK  = BUFx12f_ASAP7_75t_L 8
+
+# ============================================================================
+# Clock trees and repair
+# ============================================================================
+
+# core_clk: a trunk of BUFx16f along the spine, repeated at most every
+# 100 um, split in halves down to eight taps, each with a leaf tree of
+# BUFx12f from the tree builder. Slices hang on the trunk beside the taps,
+# and both are padded with BUFx4 to one latency. Hold margin in ps.
+export TOP_CTS_TAPS          = 8
+export TOP_CTS_TRUNK_BUFFER  = BUFx16f_ASAP7_75t_L
+export TOP_CTS_TRUNK_SPACING = 100
+export TOP_CTS_TAP_BUFFER    = BUFx12f_ASAP7_75t_L
+export TOP_CTS_LEAF_BUFFER   = BUFx12f_ASAP7_75t_L
+export TOP_CTS_SLICE_BUFFER  = BUFx12f_ASAP7_75t_L
+export TOP_CTS_PAD_BUFFER    = BUFx4_ASAP7_75t_L
+export TOP_CTS_WIRE_LAYER    = M5
+export TOP_CTS_LAYERS        = M4-M7
+export TOP_CTS_SETUP_MARGIN  = 0
+export TOP_CTS_HOLD_MARGIN   = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks kept back from the global router. With more
+# kept back, the resistance-aware router could not clear the spine.
+export TOP_GRT_M2_ADJUSTMENT = 0.4
+export TOP_GRT_ADJUSTMENT    = 0.15
+
+# Repair margins on global-route parasitics: setup and hold in ps, slew and
+# load in percent of their limits
+export TOP_GRT_SETUP_MARGIN  = 30
+export TOP_GRT_HOLD_MARGIN   = 10
+export TOP_GRT_SLEW_MARGIN   = 20
+
+export TOP_DRT_END_ITERATION = 64
+
+# ============================================================================
+# Fill and final views
+# ============================================================================
+
+export TOP_FINISH_FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                               DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                               FILLERxp5_ASAP7_75t_L
+export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ============================================================================
+# ECO on the extracted wires
+# ============================================================================
+
+# Extraction reads the spine's long nets slower than the global route did.
+# Setup, hold and slew margins as at the global route (ps, ps, percent), and
+# the loss any corner's slack may take (ps).
+export TOP_ECO_SETUP_MARGIN    = 10
+export TOP_ECO_HOLD_MARGIN     = 5
+export TOP_ECO_SLEW_MARGIN     = 10
+export TOP_ECO_SLACK_TOLERANCE = 5

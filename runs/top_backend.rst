@@ -1,0 +1,189 @@
+.. ----------------------------------------------------------------------------
+.. top_backend.rst    Top runs from scan to GDS
+.. ----------------------------------------------------------------------------
+
+==========================
+Top Runs from Scan to GDS
+==========================
+
+1 Table of Runs
+===============
+
+The runs of prec_top from scan insertion to GDS are listed below, newest
+last. Setup is the worst slack at SS and hold the worst slack at FF, both with
+5% OCV and the SDC's uncertainty, with propagated clocks from the clock tree
+on. Area is the top's own cell area, taps included, without the slices.
+Figures before the clock tree are for ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 10 10 10 8 10
+
+   * - Run
+     - Stage reached
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - top-cts-1
+     - global route
+     - -173.9
+     -
+     - -196.2
+     - 0
+     -
+     -
+   * - top-grt-1
+     - global route
+     - -154.2
+     - -1,089.6
+     - +8.9
+     - 0
+     -
+     - 5,433
+   * - top-grt-2
+     - global route
+     -
+     -
+     -
+     - 47 (stopped)
+     -
+     -
+   * - top-grt-3
+     - global route
+     - +0.9
+     - 0
+     - +10.0
+     - 0
+     -
+     - 5,443
+   * - top-route-1
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - pin access
+     -
+   * - top-route-2
+     - detailed route
+     - -0.4
+     - -0.4
+     - +10.0
+     - 0
+     -
+     - 5,433
+
+2 Records
+=========
+
+2.1 top-cts-1: a trunk balanced on estimated wires
+--------------------------------------------------
+
+The first clock tree ran on the placed slice's views, with a stock tree
+built on a copy of the slice for its pin load and insertion. The trunk runs
+from the core_clk pin along the middle of the spine's narrow part and halves
+down to eight taps 95.5 um apart. Taps 6 and 7, over the slices under the
+notch, have no registers and carry only slice branches. On the placement
+estimate the taps and slices were padded to one latency::
+
+    corner registers     mean      min      max   port off  slice min  slice max
+    ss          5647    695.6    460.1    717.2       22.8       -7.2      +15.1
+    ff          5647    456.5    317.6    479.0       20.8       +3.3      +15.6
+
+The minimum of 460 ps was the slices' own clock pins, which sign-off's mean
+leaves out, and the report was changed to leave them out too. On the global
+route the mean rose to 907 ps at SS and the spread to 165 ps, with 76 ps at
+the port registers. Two trunk runs in the west third of the spine, where the
+dispatch FIFOs sit, took 116 and 164 ps of wire against 18 and 0 ps
+estimated, because the router took them round the crowded M4 in steps
+between M4 and M5. Clock layers of M5 to M7 left the port registers 88 ps
+off, and M6 to M7 did not route in 20 minutes. Hold repair on the global
+route then stalled on 3,068 endpoints and was stopped.
+
+The fix was a second balance on the routed wires at the start of the global
+route stage, before any repair there, which pads each tap and slice branch
+again up to the latest group.
+
+2.2 top-grt-1: the routed slice views and the far slices
+--------------------------------------------------------
+
+From this run on the top took the routed slice's views. The model's latest
+clock tree path (238 ps at SS, 150 ps at FF) stands for the slice's register
+latency, since its earliest path is the SRAMs' clock pins, which the slice
+clocks about 80 ps ahead of its registers. After the second balance the
+port registers were 28.8 ps (SS) and 39.0 ps (FF) from the mean, and the
+slices' registers 3 to 27 ps after it.
+
+Setup missed by 154 ps on 19 endpoints, every one a table or descriptor bus
+bit into u_slice_3 or u_slice_4::
+
+    Startpoint: tbl_data[12]_reg
+    Endpoint: u_slice_4 (rising edge-triggered flip-flop clocked by core_clk)
+       1719.9   data arrival time
+       1565.4   data required time
+       -154.5   slack (VIOLATED)
+
+The register sat in the west column at (17, 122) and its bus bit crossed
+750 um of spine through six buffers, 785 ps in all, on M2 to M4. The same
+database routed again with resistance-aware layer assignment met setup at
++1.3 ps with no repair, so the next runs route that way.
+
+2.3 top-grt-2: broadcast registers at mid-span
+----------------------------------------------
+
+This run moved the 124 registers that drive one bus bit into several slices
+to the middle of the span of their source and slice pins after global
+placement (+75.1 ps at placement, +0.8 ps after the clock tree) and routed
+resistance-aware with the worst tenth of the nets first. The global router
+did not clear its overflow in 50 rounds and stopped with 47 (28 on M4, 12 on
+M6, 7 on M2). The move was taken out again at that point. The overflow
+later proved to come from the router's settings (section 2.4), so the move
+itself stays untried on the final settings.
+
+2.4 top-grt-3: fewer tracks kept back
+-------------------------------------
+
+The spine's horizontal layers M2, M4 and M6 bound the route, while M5 and M7
+stay below 5% used. With 0.4 of M2 and 0.15 of the other layers kept back,
+in place of 0.5 and 0.25, the resistance-aware route cleared in 196 s at
+-15.3 ps before repair, and after repair::
+
+    worst slack max 0.9
+    worst slack min 10.0
+    tns max 0.0
+
+Asking for the worst tenth of the nets first made no difference and was
+dropped.
+
+2.5 top-route-1: slice pins off the top's tracks
+------------------------------------------------
+
+Detailed routing stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_slice_0/core_rst_n (prec_slice).
+
+The slice's pins lie on its own M3 and M5 tracks, and the slices stood on
+the site grid of 0.054 um only, so the pins of five slices fell between the
+top's M5 tracks (0.048 um pitch). Slice origins now lie on a 0.432 um grid,
+the least common multiple of the site width and the pitches of the pins'
+layers, which the floorplan reads from the slice's LEF. The row-1 channels
+became 11.664 um. The reduced outline was redefined on the same grid: the
+notch edge and u_slice_7 move west by 10.368 um and u_slice_6 by 5.184 um,
+so the strip is never short of 10 um and the read column keeps its 21.978 um.
+
+2.6 top-route-2: base outline to GDS
+------------------------------------
+
+The table and descriptor paths and the core reset into the far slices were
+short at the clock tree stage on estimated wires (-95.0 ps, from
+u_core_reset.stage2_reg into u_slice_4/core_rst_n) and met on the global
+route. After the second balance and repair on the global route::
+
+    corner registers     mean      min      max   port off  slice min  slice max
+    ss          5639    681.2    660.1    700.8       16.9      -10.2       +6.7
+    ff          5639    435.0    422.4    458.3       19.2       +5.7      +12.9
+    worst slack max -0.4
+    worst slack min 10.0
