@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. verification.rst    Testbench, mutants and known survivors
+.. verification.rst    Testbench, coverage, mutants and known survivors
 .. ----------------------------------------------------------------------------
 
 ============
@@ -56,7 +56,81 @@ and each has a watchdog.
    * - ``test=vectors``
      - the reference model's three vector cases
 
-2 Mutants
+2 Coverage
+==========
+
+The sign-off command builds the testbench with line coverage and adds up
+all twelve runs. Each module is counted once, however many instances it
+has, and every arm of an ``if``, a ``?:`` and a ``case`` is a branch. Lines
+and branches must each reach 90% at both levels. The prec_slice figures
+come from the same testbench, counted over the slice's RTL alone. CI runs
+the check at both levels on every landing.
+
+The measured figures are given in the following table. They come from
+``signoff run --only coverage`` on commit 17937e5, plus the working tree.
+The last two columns count every point, before the exclusions listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Lines, all points
+     - Branches, all points
+   * - prec_slice
+     - 100% (336 of 336)
+     - 100% (127 of 127)
+     - 100% (336 of 336)
+     - 99.2% (128 of 129)
+   * - prec_top
+     - 100% (1,041 of 1,041)
+     - 100% (522 of 522)
+     - 99.7% (1,044 of 1,047)
+     - 99.4% (525 of 528)
+
+The command does not count the four points in the constant functions of
+``prec_slice_compress``, which run only during elaboration.
+
+An exclusion stands in ``[[coverage.exclude]]`` of the configuration with
+its reason, and it matches points by module and line text. An exclusion
+that matches nothing fails the check. The exclusions are given in the
+following table. Each was read in the RTL, and none can be reached from the
+ports in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - Module
+     - Line
+     - Levels
+     - Reason
+   * - ``prec_slice_input``
+     - ``queue_head <= head_shift ? queue_tail : push_entry;``
+     - both
+     - The head never shifts from the tail, because the second descriptor
+       queue entry is never used. A new symbol needs a free buffer half, and by
+       the time one is free the start entry of the symbol before it has
+       left every dispatch FIFO and popped the queue. The mutants that
+       this leaves alive are listed in section 3.
+   * - ``prec_top_ahb_core``
+     - ``if (!req_seen) begin`` in state ``TABLE``
+     - top
+     - ``req`` and the fabric reset towards the core change on the same
+       fabric edge and pass synchronisers of equal depth. In simulation the
+       fabric reset term therefore always returns the state to ``IDLE``
+       first. The early exit is
+       for silicon, where the two can resolve a cycle apart. The same line
+       in state ``ANSWER`` is covered, but it is left out too because the
+       text matches both.
+   * - ``prec_top_regfile``
+     - ``default: access_rdata = 32'd0;``
+     - top
+     - ``access_index`` never holds 11 to 15, because the fabric side
+       launches only the mapped word indices 0 to 10.
+
+3 Mutants
 =========
 
 The sign-off command draws mutants in the RTL and reruns the bench on each.

@@ -44,9 +44,9 @@ step python3 -m pytest tests
 # Locked limits
 step signoff lock
 
-# RTL, design files, bench and mutants
-signoff_step slice signoff/prec_slice.toml --only lock,design,bench,mutants
-signoff_step top signoff/prec_top.toml --only lock,design,bench,mutants
+# RTL, design files, bench, mutants and coverage
+signoff_step slice signoff/prec_slice.toml --only lock,design,bench,mutants,coverage
+signoff_step top signoff/prec_top.toml --only lock,design,bench,mutants,coverage
 
 # Slice through placement. Chains are stitched after global placement, and
 # both the early run and the chain check need them stitched.

@@ -48,3 +48,12 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "prec_slice_input"
+text   = ["queue_head <= head_shift ? queue_tail : push_entry;"]
+reason = "the second descriptor entry is never used, so the head never shifts from the tail. A new symbol needs a free buffer half, and by the time one is free the start entry of the symbol before it has left every dispatch FIFO and popped the queue."

@@ -89,7 +89,7 @@ reason = "the second descriptor entry is never used, so the head never shifts fr
 [[coverage.exclude]]
 module = "prec_top_ahb_core"
 text   = ["if (!req_seen) begin"]
-reason = "req and the fabric reset towards the core change on the same fabric edge and pass synchronisers of equal depth, so in simulation the fabric reset term always ends a row commit first. The early exit from TABLE is for silicon, where the two can resolve a cycle apart. The text also matches the same test in the answer state, which the bench covers."
+reason = "req and the fabric reset towards the core change on the same fabric edge and pass synchronisers of equal depth, so in simulation the fabric reset term always returns the state to IDLE first. The early exit from TABLE is for silicon, where the two can resolve a cycle apart. The text also matches the same test in the answer state, which the bench covers."
 
 [[coverage.exclude]]
 module = "prec_top_regfile"
@@ -102,9 +102,9 @@ reason = "the fabric side launches only the mapped word indices 0 to 10, so acce
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave serves bursts as single accesses and treats NONSEQ and SEQ alike, and no register has a field above bit 23"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+          "ahb_hwdata[15]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave serves bursts as single accesses and treats NONSEQ and SEQ alike, and no register has a writable bit at 12 to 15 or 28 to 31"
 
 [[allow]]
 what   = "constant_output"
