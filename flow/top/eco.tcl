@@ -18,7 +18,7 @@ read_constraints $::env(TOP_SDC)
 read_spef -corner ss $build/7_1_finish.spef
 read_spef -corner ff $build/7_1_finish.spef
 
-set_dont_use $::env(TOP_PLACE_DONT_USE)
+set_dont_use $::env(TOP_ECO_DONT_USE)
 set_routing_layers -signal $::env(TOP_PLACE_LAYERS) -clock $::env(TOP_CTS_LAYERS)
 set_global_routing_layer_adjustment M2 $::env(TOP_GRT_M2_ADJUSTMENT)
 set_global_routing_layer_adjustment M3-M7 $::env(TOP_GRT_ADJUSTMENT)
@@ -30,10 +30,25 @@ set_global_routing_layer_adjustment M3-M7 $::env(TOP_GRT_ADJUSTMENT)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set slack_before [slack_figures]
-set slews [slew_margin_pins 0]
-set setup_miss [expr {[dict get $slack_before "ss setup"] < $::env(TOP_ECO_SETUP_MARGIN)}]
-set hold_miss [expr {min([dict get $slack_before "ss hold"], [dict get $slack_before "ff hold"]) < 0}]
-puts "eco: [llength $slews] slew misses, setup miss $setup_miss, hold miss $hold_miss"
+
+proc misses {} {
+  set slack [slack_figures]
+  set slews [llength [slew_margin_pins 0]]
+  set setup [expr {[dict get $slack "ss setup"] < 0}]
+  set hold [expr {min([dict get $slack "ss hold"], [dict get $slack "ff hold"]) < 0}]
+  puts "eco: $slews slew misses, setup miss $setup, hold miss $hold"
+  return [expr {$slews || $setup || $hold}]
+}
+
+# ============================================================================
+# Cells of the same footprint
+# ============================================================================
+
+# Swaps between LVT and SLVT keep every pin and wire, so the routing stands
+if {[misses]} {
+  repair_design -match_cell_footprint -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+  repair_timing -setup -match_cell_footprint -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+}
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -42,13 +57,12 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Repair
+# Buffers and larger cells
 # ============================================================================
 
-# Extraction reads the long spine nets slower than the global route did. The
-# nets that the repair adds or resizes are timed on estimates until the
-# extraction below.
-if {[llength $slews] || $setup_miss || $hold_miss} {
+# The nets that the repair adds or resizes are timed on estimates until the
+# extraction below
+if {[misses]} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)

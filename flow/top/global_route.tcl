@@ -72,7 +72,15 @@ repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GR
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+global_route -end_incremental
+
+# The incremental route is not resistance-aware, and it put some repaired
+# spine nets on M2 for up to 370 um (500 ps of wire into u_slice_4), so the
+# whole design is routed again as the first time
+global_route \
+  -congestion_iterations 50 \
+  -resistance_aware \
+  -congestion_report_file $reports/6_1_congestion_repair.rpt
 
 check_placement -verbose
 global_connect

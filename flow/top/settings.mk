@@ -166,9 +166,10 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # ============================================================================
 
 # Extraction reads the spine's long nets slower than the global route did.
-# Setup, hold and slew margins as at the global route (ps, ps, percent), and
-# the loss any corner's slack may take (ps).
+# Setup, hold and slew margins (ps, ps, percent), and the loss any corner's
+# slack may take (ps). SLVT is allowed here for swaps that keep the layout.
 export TOP_ECO_SETUP_MARGIN    = 10
 export TOP_ECO_HOLD_MARGIN     = 5
 export TOP_ECO_SLEW_MARGIN     = 10
 export TOP_ECO_SLACK_TOLERANCE = 5
+export TOP_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
