@@ -139,8 +139,9 @@ for mode in arguments.modes:
             continue
 
         figures = dict(re.findall(r"^FLAT (\w+) (\S+)$", text, re.M))
-        lost = len(re.findall(r"\.spef line \d+, .* not found", text))
-        written = {kind: reports / f"{kind}.rpt" for kind in ("annotation", "unconstrained")}
+        lost = [entry.split()[-1] for entry in re.findall(r"\.spef line \d+, (.*) not found", text)]
+        written = {kind: reports / f"{kind}.rpt"
+                   for kind in ("annotation", "unconstrained", "setup_violators", "hold_violators")}
         try:
             setup = float(figures["setup"])
             hold = float(figures["hold"])
@@ -148,8 +149,10 @@ for mode in arguments.modes:
             unannotated = int(figures["loaded_unannotated"])
             endpoints = int(figures["endpoints"])
             unconstrained = re.search(r"There are (\d+) unconstrained endpoints", written["unconstrained"].read_text())
-            partial = re.search(r"^Found (\d+) partially unannotated", written["annotation"].read_text(), re.M)
-        except (KeyError, ValueError, OSError):
+            partial = int(re.search(r"^Found (\d+) partially unannotated", written["annotation"].read_text(),
+                                    re.M).group(1))
+            failing = {kind: written[f"{kind}_violators"].read_text().count("(VIOLATED)") for kind in ("setup", "hold")}
+        except (KeyError, ValueError, OSError, AttributeError):
             report("FAIL", item, f"the session left no slack or report, see {log}")
             continue
 
@@ -160,16 +163,19 @@ for mode in arguments.modes:
             problems.append(f"{unconstrained.group(1)} unconstrained endpoints")
         if unannotated:
             problems.append(f"{unannotated} loaded drivers without parasitics")
+        if partial:
+            problems.append(f"{partial} drivers partly annotated")
         if lost:
-            problems.append(f"{lost} SPEF names not in the netlist")
+            owners = {name.rsplit(":", 1)[0] for name in lost}
+            problems.append(f"{len(lost)} SPEF names of {len(owners)} nets or instances not in the netlist"
+                            f" (first {lost[0]})")
         if abs(setup) > 1e20 or abs(hold) > 1e20:
             problems.append("no constrained path")
         elif setup < 0 or hold < 0:
             problems.append("negative slack")
-        # Nets that cross a slice pin are annotated on the top's side, and the
-        # slice's own part from its pin to its pin register is not counted
-        crossing = f", {partial.group(1)} drivers partly annotated" if partial else ""
-        text = f"setup {setup:+.1f} ps, hold {hold:+.1f} ps, {endpoints} endpoints in {slices} slices and the top{crossing}"
+        slacks = ", ".join(f"{kind} {slack:+.1f} ps" + (f" at {failing[kind]} endpoints" if failing[kind] else "")
+                           for kind, slack in (("setup", setup), ("hold", hold)))
+        text = f"{slacks}, {endpoints} endpoints in {slices} slices and the top"
         report("FAIL" if problems else "PASS", item, text + "".join(f", {problem}" for problem in problems))
 
 failed = verdicts.count("FAIL")

@@ -26,12 +26,15 @@ proc read_parasitics {spef args} {
   sta::set_path_divider /
 }
 
+# The top goes first, so that each slice's SPEF extends the top's network of
+# a net that crosses its pin. Read the other way round, the top's SPEF
+# replaces the slice's part and leaves the loads beyond the pin unannotated.
+read_parasitics $::env(FLAT_TOP_SPEF)
 set slices [get_cells -filter "ref_name == $::env(FLAT_BLOCK)" *]
 puts "FLAT slices [llength $slices]"
 foreach slice $slices {
   read_parasitics $::env(FLAT_SLICE_SPEF) -path [get_full_name $slice]
 }
-read_parasitics $::env(FLAT_TOP_SPEF)
 
 # Dangling outputs and unused inputs have no wires, so only a driver with a
 # load counts as missing its parasitics
@@ -46,6 +49,10 @@ foreach name $unannotated {
     set net [get_nets -quiet -of_objects $pin]
   } else {
     set net [get_nets -quiet $name]
+  }
+  # A pin on no net comes back as the string NULL
+  if {$net in {{} NULL}} {
+    continue
   }
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     puts "missing parasitics at $name"
@@ -76,7 +83,10 @@ sta::set_gated_clk_checks_enabled 1
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end -digits 1 > $reports/setup_violators.rpt
+report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end -digits 1 > $reports/hold_violators.rpt
 report_tns -max -digits 1 > $reports/tns.rpt
+report_tns -min -digits 1 >> $reports/tns.rpt
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 
 puts "FLAT setup [worst_slack -max]"

@@ -2,6 +2,7 @@
 # test_flat_timing.py    Flat timing on a small hierarchy
 # ----------------------------------------------------------------------------
 
+import re
 import shutil
 import subprocess
 import sys
@@ -61,6 +62,7 @@ def test_negative_setup_slack_fails(tmp_path, parasitics):
     assert result.returncode != 0
     assert verdicts == {"func SS": "FAIL"}, result.stdout
     assert "negative slack" in result.stdout
+    assert re.search(r"setup -\d+\.\d ps at \d+ endpoints", result.stdout), result.stdout
 
 
 def test_missing_parasitics_fail(tmp_path, parasitics):
@@ -78,3 +80,15 @@ def test_parasitics_of_another_design_fail(tmp_path, parasitics):
     assert result.returncode != 0
     assert verdicts == {"func TT": "FAIL"}, result.stdout
     assert "without parasitics" in result.stdout or "not in the netlist" in result.stdout
+
+
+def test_slice_side_of_a_crossing_net_missing_fails(tmp_path, parasitics):
+    text = (CASES / "gates_prec_slice.spef").read_text()
+    start = text.index("*D_NET core_rst_n")
+    end = text.index("*END", start) + len("*END")
+    for corner in CORNERS:
+        (parasitics["prec_slice"] / f"{corner}.spef").write_text(text[:start] + text[end:])
+    result, verdicts = flat(tmp_path, parasitics, CASES / "gates_prec_top.sdc", "--modes", "func", "--corners", "SS")
+    assert result.returncode != 0
+    assert verdicts == {"func SS": "FAIL"}, result.stdout
+    assert "drivers partly annotated" in result.stdout
