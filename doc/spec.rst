@@ -680,7 +680,7 @@ planned size.
      - 5 slices
      - ``u_slice_0`` to ``u_slice_4`` at x = 20, 182, 344, 506, 668
    * - Spine
-     - 30 high west of the notch, 12 under it
+     - 30 high west of the notch, 18 under it
      - dispatch and return repeaters, descriptor, command and table buses,
        clock trunk
    * - Row 2, north
@@ -697,15 +697,15 @@ planned size.
      - 12 wide at most
      - routing and buffers only
    * - Notch
-     - 302 × 154
-     - outside the die, 18.8% of the bounding rectangle
+     - 302 × 148
+     - outside the die, 18.1% of the bounding rectangle
 
 Row 1 is 20 + 5 × 150 + 4 × 12 = 818 um wide, and row 2 with the read column
 ends at 20 + 3 × 150 + 2 × 12 + 22 = 516 um. The height is 136 + 30 + 136 =
-302 um. Under the notch the spine narrows to a 12 um channel that carries only
-the buses of ``u_slice_3`` and ``u_slice_4``, so the notch floor lies at
-136 + 12 = 148 um and the notch measures (818 − 516) × (302 − 148) = 302 ×
-154 um. That is 46,508 of 247,036 um², or 18.8%, about a fifth as required.
+302 um. Under the notch the spine narrows to an 18 um channel that carries
+only the buses of ``u_slice_3`` and ``u_slice_4``, so the notch floor lies at
+136 + 18 = 154 um and the notch measures (818 − 516) × (302 − 154) = 302 ×
+148 um. That is 44,696 of 247,036 um², or 18.1%, about a fifth as required.
 With a full-height spine there the notch would be 302 × 136 um, or 16.6%
 (design review R7). The die is 200,528 um², of which the slices take
 163,200 um² and the top's own regions 37,328 um².
@@ -735,8 +735,10 @@ reset and ``scan_en``                               1       2       2
 A 30 um spine offers 625 M4 tracks (48 nm pitch) and 468 M6 tracks (64 nm
 pitch), so the 453 wires fill 41% of them and leave M2 to the repeaters and
 their cells. The channel under the notch carries the buses of ``u_slice_3``
-and ``u_slice_4`` alone, 289 wires over 250 M4 and 187 M6 tracks, which is
-66%. Channels between slices are at most 12 um wide and hold routing and
+and ``u_slice_4`` alone, 289 wires over 375 M4 and 281 M6 tracks, which is
+44%. A 12 um channel (66% of its tracks, before the router's keep-back and
+the M6 straps) left some of these buses on M2 after global routing, with up
+to 500 ps of wire into ``u_slice_4``. Channels between slices are at most 12 um wide and hold routing and
 buffers only.
 
 8.3 Slice Floorplan
@@ -809,7 +811,7 @@ The next stepping of the IFFT engine takes a 10 um strip along the notch's
 inner vertical edge, and both outlines are delivered. In the reduced outline
 the two channels of row 2 narrow from 12 to 7 um, so ``u_slice_6`` moves 5 um
 and ``u_slice_7`` 10 um west, and the read column keeps its width and moves
-10 um west. The notch becomes 312 × 154 um, 19.4% of the rectangle. The IFFT
+10 um west. The notch becomes 312 × 148 um, 18.7% of the rectangle. The IFFT
 pins move 10 um west in the same order, pitch and layer. Every other pin keeps
 its position, layer and order. The netlist is frozen, the signed-off slice
 databases are used unchanged, and only the top is placed and routed again.

@@ -8,6 +8,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/top/clock.tcl
 source flow/slice/eco_procs.tcl
+source flow/top/long_nets.tcl
 read_liberty -corner ss $::env(TOP_VIEWS_DIR)/prec_slice_ss.lib
 read_liberty -corner ff $::env(TOP_VIEWS_DIR)/prec_slice_ff.lib
 
@@ -85,7 +86,9 @@ if {[misses]} {
   # ==========================================================================
 
   set nets [destroy_wires $moved]
+  set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
   global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
+  lower_long_nets $lifted
   detailed_route \
     -droute_end_iter $::env(TOP_DRT_END_ITERATION) \
     -output_drc $reports/7_2_eco_drc.rpt \

@@ -6,6 +6,7 @@ set build $::env(TOP_RUN_DIR)
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/top/clock.tcl
+source flow/top/long_nets.tcl
 read_liberty -corner ss $::env(TOP_VIEWS_DIR)/prec_slice_ss.lib
 read_liberty -corner ff $::env(TOP_VIEWS_DIR)/prec_slice_ff.lib
 
@@ -32,11 +33,13 @@ set_global_routing_layer_adjustment M3-M7 $::env(TOP_GRT_ADJUSTMENT)
 # Resistance-aware layer assignment keeps the long spine buses and the clock
 # trunk off the thin lower layers, which cost 150 ps on the table and
 # descriptor buses to the slices under the notch
+set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
 global_route \
   -congestion_iterations 50 \
   -resistance_aware \
   -congestion_report_file $reports/6_1_congestion.rpt \
   -verbose
+lower_long_nets $lifted
 
 estimate_parasitics -global_routing
 set insertion [slice_insertions]
@@ -74,13 +77,15 @@ repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 
-# The incremental route is not resistance-aware, and it put some repaired
-# spine nets on M2 for up to 370 um (500 ps of wire into u_slice_4), so the
-# whole design is routed again as the first time
+# The incremental route put some repaired spine nets on M2 for up to 370 um
+# (500 ps of wire into u_slice_4), so the whole design is routed again as the
+# first time
+set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
 global_route \
   -congestion_iterations 50 \
   -resistance_aware \
   -congestion_report_file $reports/6_1_congestion_repair.rpt
+lower_long_nets $lifted
 
 check_placement -verbose
 global_connect

@@ -59,7 +59,7 @@ TOP_SYNTH_BUFFER    = BUFx2_ASAP7_75t_L A Y
 export TOP_FP_WEST_COLUMN       = 20.0
 export TOP_FP_READ_COLUMN       = 22.0
 export TOP_FP_SPINE_HEIGHT      = 30.0
-export TOP_FP_SPINE_UNDER_NOTCH = 12.0
+export TOP_FP_SPINE_UNDER_NOTCH = 18.0
 export TOP_FP_ROW1_CHANNEL      = 12.0
 export TOP_FP_ROW2_CHANNEL      = 12.0
 
@@ -143,6 +143,8 @@ export TOP_CTS_HOLD_MARGIN   = 10
 # kept back, the resistance-aware router could not clear the spine.
 export TOP_GRT_M2_ADJUSTMENT = 0.4
 export TOP_GRT_ADJUSTMENT    = 0.15
+# Signal nets whose pins span more than this (um) take the clock layers
+export TOP_GRT_LONG_NET_SPAN = 100
 
 # Repair margins on global-route parasitics: setup and hold in ps, slew and
 # load in percent of their limits

@@ -133,7 +133,7 @@ $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
 # ============================================================================
 
 $(TOP_RUN_DIR)/6_1_global_route.stamp: $(TOP_RUN_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/global_route.tcl \
+	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/long_nets.tcl flow/top/global_route.tcl \
 	  $(call stage_settings,TOP_GRT_)
 
 $(TOP_RUN_DIR)/6_1_global_route.odb: $(TOP_RUN_DIR)/6_1_global_route.stamp
@@ -166,7 +166,7 @@ $(TOP_RUN_DIR)/7_1_finish.odb $(TOP_RUN_DIR)/7_1_finish.spef &: $(TOP_RUN_DIR)/7
 # The ECO repairs what extraction shows, on the routed and filled database
 $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_1_finish.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
-	  flow/slice/eco_procs.tcl flow/top/eco.tcl $(call stage_settings,TOP_FINISH_) \
+	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/eco.tcl $(call stage_settings,TOP_FINISH_) \
 	  $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) $(call stage_settings,TOP_ECO_)
 
 $(TOP_FINAL_FILES) &: $(TOP_RUN_DIR)/7_final.stamp

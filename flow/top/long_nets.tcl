@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# long_nets.tcl    Upper-layer routing of the top's long signal nets
+# ----------------------------------------------------------------------------
+
+# The global router has no layer range for a single net, and its
+# resistance-aware mode still put repaired spine nets on M2 for up to 370 um.
+# Signal nets whose pins span more than span_um are typed CLOCK while the
+# router runs, which gives them the clock layers (M4 to M7), and typed SIGNAL
+# again afterwards. The detailed router keeps to their guides.
+proc lift_long_nets {span_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  set lifted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $limit} {
+      $net setSigType CLOCK
+      lappend lifted $net
+    }
+  }
+  puts "long nets: [llength $lifted] signal nets over $span_um um routed on the clock layers"
+  return $lifted
+}
+
+proc lower_long_nets {nets} {
+  foreach net $nets {
+    $net setSigType SIGNAL
+  }
+}
