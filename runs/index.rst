@@ -117,6 +117,33 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 4,013
      - 21,577 logic
+   * - slice-eco-1
+     - final (ECO)
+     - +33.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,013
+     - 21,577 logic
+   * - slice-signoff-2
+     - sign-off
+     - +33.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,013
+     - 21,577 logic
+   * - slice-signoff-3
+     - sign-off, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 4,013
+     - 21,577 logic
 
 2 Records
 =========
@@ -263,3 +290,29 @@ second gate-level run then failed only ``test=vectors``, on a bench lookup
 that Verilator evaluates before its ``exists()`` test; the bench was fixed,
 and that run passes on both netlists from all four starts. The slew misses
 and the record remain open.
+
+2.6 slice-eco-1 to slice-signoff-3: slew ECO and a passing run
+---------------------------------------------------------------
+
+The six slew misses of slice-signoff-1 were the loads of one net,
+``g_antenna[0].u_antenna.flush_word[106]``, driven by an LVT INVx1. The
+scripted ECO stage on the filled and extracted database swaps such a driver
+for the same drive in SLVT first, since that keeps every pin and wire, and
+upsizes it only if the swap is not enough::
+
+    resized _25726_ INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_SL (same footprint):
+      net g_antenna[0].u_antenna.flush_word[106], worst load slew 321.55 to 278.90 ps
+    slack ss setup     33.9 ps before,    33.9 after
+    slack ff hold      11.3 ps before,    11.3 after
+
+No routing was needed. An earlier version upsized the driver to INVx2 and
+rerouted its nets, and its detailed route stopped with DRT-1231 on an SRAM
+pin that it had not touched; that version was dropped. The LEF of the views
+gained the SLVT implant layers, which rebuilt the top.
+
+The whole run on the ECO'd slice (slice-signoff-2, ``--record``) passed 26
+checks, among them gatesim (24 of 24) after the reset and bench fixes of
+slice-signoff-1. It failed only on the pending rows for the slew and the
+record, which then had nothing under them, and wrote runs/signoff.csv. With
+the rows removed, slice-signoff-3 ended ``SIGNOFF PASS prec_slice: 28
+passed``, in 34 minutes at ``-j 2``.

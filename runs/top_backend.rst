@@ -75,6 +75,38 @@ Figures before the clock tree are for ideal clocks.
      - 0
      -
      - 5,433
+   * - top-grt-4
+     - global route
+     - -145.5
+     - -333.7
+     - +10.0
+     - 0
+     -
+     -
+   * - top-grt-5
+     - global route
+     - -118.6
+     - -779.0
+     - +8.8
+     - 0
+     -
+     -
+   * - top-grt-6
+     - global route
+     - -143.1
+     - -1,506.7
+     - -5.1
+     - 0
+     -
+     -
+   * - top-grt-7
+     - global route
+     - -18.8
+     - -18.8
+     - +1.7
+     - 0
+     -
+     -
 
 2 Records
 =========
@@ -187,3 +219,72 @@ route. After the second balance and repair on the global route::
     ff          5639    435.0    422.4    458.3       19.2       +5.7      +12.9
     worst slack max -0.4
     worst slack min 10.0
+
+Its extraction, read later, showed how little of this held: -26.6 ps of
+setup and 187 slew misses up to 424 ps. The nets of the clock trunk had the
+names of their buffers, so the SPEF reader dropped most of the clock wiring
+(119,095 nodes) and the flow's own final report understated the clock
+latency by about 300 ps. Trunk and scan-enable nets now carry a ``_net``
+suffix.
+
+2.7 top-grt-4 to top-grt-6: spine buses on M2
+---------------------------------------------
+
+With the ECO'd slice's views the top was built again. Before repair the
+global route stood at -1.6 ps, and after repair at -145.5 ps::
+
+    place6994/Y (BUFx4_ASAP7_75t_L)   72.6 fF  1087.8
+    u_slice_4/desc_perm[7]            1501.4 ps slew  499.9 ps  1587.7
+    -145.5   slack (VIOLATED)
+
+The repaired net ran 370 um on M2 (guides of 369.9 um on M2, 19.4 um on M3).
+The incremental route after repair is not resistance-aware, so the stage
+then routed the whole design again in that mode (top-grt-5), which still
+left a net into u_slice_4 on M2 for 343 um (-118.6 ps). The buses of
+u_slice_3 and u_slice_4 pass the channel under the notch, which at 12 um
+offered 66% of its M4 and M6 tracks to them before the keep-back and straps.
+The channel was widened to 18 um (top-grt-6), and the same nets still took
+M2 (-143.1 ps on the table bus into u_slice_4). The router's choice of
+layer, not the channel's room, was the cause.
+
+2.8 top-grt-7: long nets on the clock layers
+--------------------------------------------
+
+The global router has no layer range for one net. Signal nets whose pins
+span more than 100 um (about 1,480) are typed CLOCK while the router runs,
+so they take the clock layers M4 to M7, and are typed SIGNAL again
+afterwards; the detailed router keeps to their guides. On the database of
+top-grt-6 that put the worst net on M6 for 351 um. The following table gives
+the global route before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before repair (ps)
+     - After repair (ps)
+     - TNS after (ps)
+     - Hold after (ps)
+     - M6 usage
+   * - top-grt-6, base
+     - -2.5
+     - -143.1
+     - -1,506.7
+     - -5.1
+     -
+   * - top-grt-7, base
+     - -10.6
+     - -18.8
+     - -18.8
+     - +1.7
+     - 43.4%
+   * - top-grt-7, reduced
+     - -4.2
+     - -11.9
+     - -11.9
+     - +0.9
+     -
+
+The one miss left in each outline is the core reset from
+``u_core_reset.stage2_reg`` into ``u_slice_4``, which the ECO stage takes
+on after extraction.
