@@ -81,9 +81,12 @@ plusargs (``test=NAME``) in the top-level testbench.
      - Row 1 is 818 um wide and row 2 519 um, so the notch is only 16.5% of
        the bounding rectangle, not a fifth.
      - serious
-     - The spine narrows to a 12 um channel under the notch, which brings the
-       notch to 302 x 154 um, or 19%.
-     - The top floorplan script reports the notch share from the database.
+     - The spine narrows to an 18 um channel under the notch, which brings
+       the notch to 302 x 148 um, or 18.1%. It was widened from 12 um to
+       give the buses of ``u_slice_3`` and ``u_slice_4`` more room (44% of
+       its M4 and M6 tracks).
+     - The top floorplan script reports the notch share from the database;
+       runs top-grt-6 and top-grt-7.
    * - R8
      - The kit model of the SRAM ORs each write into the old word and drives
        X whenever ``ce_in`` is low, so a reused half reads old OR new data.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Top repair on extracted wires and final views
+# eco.tcl    Top repair on the extracted wires
 # ----------------------------------------------------------------------------
 
 set build $::env(TOP_RUN_DIR)
@@ -42,108 +42,60 @@ proc misses {} {
 }
 
 # ============================================================================
-# Cells of the same footprint
+# Repair
 # ============================================================================
 
-# Swaps between LVT and SLVT keep every pin and wire, so the routing stands
-if {[misses]} {
-  repair_design -match_cell_footprint -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-  repair_timing -setup -match_cell_footprint -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
-}
-
+# Cells of the same footprint come first (LVT to SLVT), since they keep every
+# pin and wire. Buffers and larger cells follow only for what is left, and
+# are the only cells that are legalised and routed again. Their nets are
+# timed on estimates until the extraction below.
 set block [ord::get_db_block]
-set masters [dict create]
+set footprints [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set footprints [$inst getName] [[$inst getMaster] getWidth]
 }
 
-# ============================================================================
-# Buffers and larger cells
-# ============================================================================
-
-# The nets that the repair adds or resizes are timed on estimates until the
-# extraction below
+set started 0
+set changed {}
 if {[misses]} {
+  set started 1
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-
-  set changed {}
+  repair_design -match_cell_footprint -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+  repair_timing -setup -match_cell_footprint -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+  if {[misses]} {
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $footprints $name] || [dict get $footprints $name] != [[$inst getMaster] getWidth]} {
       lappend changed $name
     }
   }
-  puts "eco: [llength $changed] cells added or resized"
+  puts "eco: [llength $changed] cells added or of another width"
+}
+
+if {[llength $changed]} {
   set moved [legalise_only $changed]
   check_placement -verbose
 
   # ==========================================================================
-  # Reroute the touched nets
+  # Guides of the touched nets
   # ==========================================================================
 
   set nets [destroy_wires $moved]
   set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
   global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
   lower_long_nets $lifted
-  detailed_route \
-    -droute_end_iter $::env(TOP_DRT_END_ITERATION) \
-    -output_drc $reports/7_2_eco_drc.rpt \
-    -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "router violations: $violations"
-  if {$violations} {
-    write_db $build/7_2_eco_violations.odb
-    error "ECO detailed route left $violations violations, see $reports/7_2_eco_drc.rpt"
-  }
-
-  # ==========================================================================
-  # Fill
-  # ==========================================================================
-
-  filler_placement $::env(TOP_FINISH_FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  check_supplies $reports
+} elseif {$started} {
+  global_route -end_incremental
 }
 
-# ============================================================================
-# Final database, DEF, netlist and constraints
-# ============================================================================
-
-# Written before extraction, which drops the router's patches
-write_db $build/7_final.odb
-write_def $build/7_final.def
-write_verilog -remove_cells [list $::env(TAP_CELL) {*}$::env(TOP_FINISH_FILL_CELLS)] $build/7_final.v
-write_sdc $build/7_final.sdc
-
-# ============================================================================
-# Extracted timing
-# ============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TOP_FINISH_RCX_RULES)
-write_spef $build/7_final.spef
-read_spef -corner ss $build/7_final.spef
-read_spef -corner ff $build/7_final.spef
-
-report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/7_final_setup.rpt
-report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/7_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_drv.rpt
-report_clock_balance [slice_insertions]
-report_clock_slew
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
-
-# What is left goes to sign-off, which judges it, so the final files stand
-set slews [report_slew_margin 0]
-if {[catch {check_slack_kept $slack_before $::env(TOP_ECO_SLACK_TOLERANCE)} message]} {
-  puts "eco: $message"
-}
+# The routing stage needs the slack before the ECO and whether fill is due
+set file [open $build/7_2_eco.tcl w]
+puts $file [list set slack_before $slack_before]
+puts $file [list set refill $started]
+close $file
+write_db $build/7_2_eco.odb

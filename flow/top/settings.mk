@@ -175,3 +175,8 @@ export TOP_ECO_HOLD_MARGIN     = 5
 export TOP_ECO_SLEW_MARGIN     = 10
 export TOP_ECO_SLACK_TOLERANCE = 5
 export TOP_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Rows that hold SLVT cells take SLVT fill (DPL-0050 otherwise)
+export TOP_ECO_FILL_CELLS      = $(TOP_FINISH_FILL_CELLS) \
+                                 DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL \
+                                 DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+                                 FILLERxp5_ASAP7_75t_SL

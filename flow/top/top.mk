@@ -166,21 +166,27 @@ $(TOP_RUN_DIR)/7_1_finish.odb $(TOP_RUN_DIR)/7_1_finish.spef &: $(TOP_RUN_DIR)/7
 # The ECO repairs what extraction shows, on the routed and filled database
 $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_1_finish.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
-	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/eco.tcl $(call stage_settings,TOP_FINISH_) \
-	  $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) $(call stage_settings,TOP_ECO_)
+	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
+	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
+	  $(call stage_settings,TOP_ECO_)
 
+# A routing run that stops on a pin without access point (DRT-1231) is
+# followed by one that routes every net again from its guides
 $(TOP_FINAL_FILES) &: $(TOP_RUN_DIR)/7_final.stamp
 	$(call run_logged,$(TOP_LOGS)/7_2_eco.log,$(OPENROAD_RUN) flow/top/eco.tcl)
+	$(call run_logged,$(TOP_LOGS)/7_3_eco_route.log,{ $(OPENROAD_RUN) flow/top/eco_route.tcl || \
+	  { grep -q DRT-1231 $(TOP_LOGS)/7_3_eco_route.log && \
+	    TOP_ECO_REROUTE=all $(OPENROAD_RUN) flow/top/eco_route.tcl; }; })
 
 $(TOP_RUN_DIR)/7_gds.stamp: $(TOP_RUN_DIR)/7_final.def FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS_DIR)/prec_slice.lef $(TOP_GDS_SLICE) flow/py/top_gds.py
 
 $(TOP_RUN_DIR)/7_final.gds: $(TOP_RUN_DIR)/7_gds.stamp
-	$(call run_logged,$(TOP_LOGS)/7_3_gds.log,$(PYTHON) flow/py/top_gds.py \
+	$(call run_logged,$(TOP_LOGS)/7_4_gds.log,$(PYTHON) flow/py/top_gds.py \
 	  --slice-gds '$(TOP_GDS_SLICE)' $(TOP_RUN_DIR)/7_final.def $@)
 
 $(TOP_RUN_DIR)/reports/7_final.png: $(TOP_RUN_DIR)/7_final.odb flow/py/top_picture.py
-	$(call run_logged,$(TOP_LOGS)/7_4_picture.log,$(ODB_PYTHON) flow/py/top_picture.py $< $@)
+	$(call run_logged,$(TOP_LOGS)/7_5_picture.log,$(ODB_PYTHON) flow/py/top_picture.py $< $@)
 
 # sign-off reads each revision as build/top_REVISION
 $(BUILD)/top_$(TOP_REVISION): | $(TOP_RUN_DIR)/7_final.gds
