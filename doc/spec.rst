@@ -990,3 +990,12 @@ The top's own logic, about 16,000 cells or roughly 1,800 um², is placed in
 the west column, the spine, the channels and the read column, which together
 are 37,328 um². Its size is set by the slices and the spine, not by its
 cells.
+
+13 RTL Freeze
+=============
+
+The RTL is frozen at commit f3d261c, the last change to ``rtl/``, on which
+both levels were routed to GDS and run through the whole sign-off. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review finding
+or a failing test, and its commit names that reason. The reduced outline
+uses the frozen netlist.

@@ -107,6 +107,22 @@ Figures before the clock tree are for ideal clocks.
      - 0
      -
      -
+   * - top-eco-1, base
+     - ECO, GDS
+     - +5.9
+     - 0
+     - -0.3
+     - 0
+     - 0
+     -
+   * - top-eco-1, reduced
+     - ECO, GDS
+     - -20.7
+     - -20.7
+     - +3.4
+     - 0
+     - 0
+     -
 
 2 Records
 =========
@@ -288,3 +304,66 @@ the global route before and after.
 The one miss left in each outline is the core reset from
 ``u_core_reset.stage2_reg`` into ``u_slice_4``, which the ECO stage takes
 on after extraction.
+
+2.9 top-eco-1: detailed route and the ECO on extracted wires
+-------------------------------------------------------------
+
+Detailed routing of top-grt-7 converged to 0 violations in 25 minutes for
+the base outline (8 threads) and 45 for the reduced (6 threads). With the
+clock nets named apart from their buffers, extraction now carries the whole
+clock wiring, and the latency at the registers rose from about 680 ps
+estimated to about 800 ps at SS. The following lines are the base outline
+after fill and extraction::
+
+    corner registers     mean      min      max   port off  slice min  slice max
+    ss          5639    810.3    760.5    839.9       49.7      -17.2      +32.0
+    ff          5639    546.9    504.5    568.7       42.3      -11.9      +32.3
+    worst slack max -25.8
+    worst slack min -16.2
+
+The ECO stage repairs this on the extracted database. Swaps of the same
+footprint came first and took the slew misses from 129 to 9 and setup to
+met, but repair_design also inserts repeaters under that option (53 in the
+base outline). Hold repair then added 155 buffers (752 in the reduced
+outline). The first version locked the repeaters of the first step in
+place as if unchanged, and legalisation failed on 59 overlaps; the stage
+now hands every new cell or cell of another width to legalisation and
+routing. Filling then stopped on rows that hold SLVT cells (DPL-0050), which
+now take SLVT fill. The incremental detailed route of the base outline
+stopped in its third iteration on a pin of an untouched scan-enable net::
+
+    [ERROR DRT-1231] Pin u_input.g_slice\[1\].u_dispatch.u_fifo.g_bank\[1\].slots\[59\]_reg/SE
+      does not have access point
+
+and the stage's second attempt routed every net again from its guides, clean
+in 23 minutes. The reduced outline routed incrementally. The following table
+gives the figures before and after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Setup SS before (ps)
+     - after
+     - Hold FF before (ps)
+     - after
+     - Slew misses after
+   * - base
+     - -25.8
+     - +5.9
+     - -16.2
+     - -0.3
+     - 42
+   * - reduced
+     - -12.3
+     - -20.7
+     - -32.2
+     - +3.4
+     - 29
+
+Every slew miss left lies on a net of the repeaters that the ECO added, up
+to 577 ps, far above what the repair estimated for them; their routes have
+not yet been read. In the reduced outline the core reset into u_slice_4
+lost 8.4 ps through the ECO's repeaters. A second round that only swaps
+cells, and a route of the repeaters' nets on the upper layers, are the next
+steps and are not yet written.
