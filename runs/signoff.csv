@@ -15,3 +15,37 @@ prec_slice,setup_slack_ns,0.033868
 prec_slice,synth_cells,22795
 prec_slice,timed_endpoints,17720
 prec_slice,wire_length_um,157373
+prec_top-base,bench_cycles_per_symbol,2066
+prec_top-base,bench_read_latency_cycles,9
+prec_top-base,bench_workload_end_ns,32483
+prec_top-base,bench_workload_start_ns,17991
+prec_top-base,cell_area_um2,5224.09
+prec_top-base,core_area_um2,260760
+prec_top-base,die_area_um2,260987
+prec_top-base,excepted_endpoints,254
+prec_top-base,exceptions,10
+prec_top-base,hold_slack_ns,-0.00139
+prec_top-base,max_delays_ns,1
+prec_top-base,period_ns,1
+prec_top-base,power_mw,255.577
+prec_top-base,setup_slack_ns,0.005927
+prec_top-base,synth_cells,32078
+prec_top-base,timed_endpoints,26194
+prec_top-base,wire_length_um,591667
+prec_top-reduced,bench_cycles_per_symbol,2066
+prec_top-reduced,bench_read_latency_cycles,9
+prec_top-reduced,bench_workload_end_ns,32483
+prec_top-reduced,bench_workload_start_ns,17991
+prec_top-reduced,cell_area_um2,5262.3
+prec_top-reduced,core_area_um2,260760
+prec_top-reduced,die_area_um2,260987
+prec_top-reduced,excepted_endpoints,254
+prec_top-reduced,exceptions,10
+prec_top-reduced,hold_slack_ns,0.00344
+prec_top-reduced,max_delays_ns,1
+prec_top-reduced,period_ns,1
+prec_top-reduced,power_mw,255.81
+prec_top-reduced,setup_slack_ns,-0.02074
+prec_top-reduced,synth_cells,32078
+prec_top-reduced,timed_endpoints,26194
+prec_top-reduced,wire_length_um,589056

@@ -123,6 +123,22 @@ Figures before the clock tree are for ideal clocks.
      - 0
      - 0
      -
+   * - top-signoff-1, base
+     - sign-off
+     - +5.9
+     - 0
+     - -1.4
+     - 0
+     - 0
+     -
+   * - top-signoff-1, reduced
+     - sign-off
+     - -20.7
+     - -20.7
+     - +3.4
+     - 0
+     - 0
+     -
 
 2 Records
 =========
@@ -367,3 +383,86 @@ not yet been read. In the reduced outline the core reset into u_slice_4
 lost 8.4 ps through the ECO's repeaters. A second round that only swaps
 cells, and a route of the repeaters' nets on the upper layers, are the next
 steps and are not yet written.
+
+2.10 top-signoff-1: whole sign-off of both outlines
+---------------------------------------------------
+
+The sign-off command ran every check on both outlines (``--record``, 8 and
+6 cores), after the slice's passing run, in 33 and 43 minutes. DRC took most
+of it (2,549 s on the reduced outline). The verdicts::
+
+    SIGNOFF FAIL prec_top-base (not signed off): 25 passed; failed: gatesim, rtl, slack, electrical
+    SIGNOFF FAIL prec_top-reduced (not signed off): 24 passed; failed: gatesim, rtl, ir, slack, electrical
+
+The main figures are given in the following table, at SS unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - Setup, func (ps)
+     - +5.9
+     - -20.7
+   * - Hold, func FF (ps)
+     - -1.4
+     - +3.4
+   * - Clock latency, skew, port registers from the mean (ps)
+     - 802, 74.7, 46.6
+     - 782, 79.7, 44.3
+   * - Static IR drop of the top
+     - 1.37%
+     - 1.88%
+   * - Power of the block (mW, estimate)
+     - 255.6
+     - 255.8
+   * - Logic cells, top / both levels
+     - 29,187 / 201,803
+     - 29,187 / 201,803
+
+The electrical misses are the ECO's repeater nets (section 2.9) and five
+ports that meet logic with no buffer (``ahb_hready``, ``ahb_hsel``,
+``ahb_htrans[1]``, ``core_rst_n``, ``scan_out[19]``); why the flow left
+these five without one has not yet been read. The gate-level runs pass from two
+random starts and from all ones; from the third start an assertion of the
+slice RTL fires at the first edge::
+
+    [1000] %Error: prec_slice_input.sv:163: Assertion failed in prec_tb.dut.u_u_slice_1.u_input
+
+The slice's assertions are guarded by its registered reset, which is random
+until the first reset edge; the top's units were given a guard on the pin
+reset too, and the slice's need the same, which means a rebuilt slice.
+The rtl check proves the outputs and registers by name and compares the rest
+over random runs. It finds 1,655 registers and ``ahb_hrdata[30]`` different,
+all downstream of the codebook, where Yosys maps the case table to a ROM and
+the netlist holds 40 registers (``u_input.u_codebook.decoded``) with no RTL
+partner. A trial that listed the descriptor registers under ``[[retimed]]``
+left more registers without a partner and was dropped. Since equiv against
+the synthesised netlist passes, and that netlist passes the bench from two
+random starts, the unmatched start states are the likely cause, but this is
+not yet shown.
+
+2.11 flat-timing-1 and targets-1: the project's own scripts
+-----------------------------------------------------------
+
+The own scripts read the netlists and SPEF that the sign-off runs wrote.
+Scan shift flushed 64 bits through all 20 chains of each outline (38,248
+scan flops) and both chains of the slice, and the four-state simulation
+found all five control outputs known for 200 cycles after reset, in both
+outlines. Flat timing failed::
+
+    FAIL  func SS    setup -163.5 ps at 130 endpoints, hold -7.7 ps at 13 endpoints (base)
+    FAIL  func FF    setup +197.7 ps, hold -13.4 ps at 98 endpoints (base)
+    FAIL  func SS    setup -210.5 ps at 132 endpoints, hold -2.9 ps at 6 endpoints (reduced)
+
+The setup misses end at pin registers of the slices, for example
+``u_slice_4/u_table.word_data[4]_reg/D`` at -163.5 ps, on the table and
+descriptor buses that the slice's Liberty view times as met. The view
+therefore misses part of the slice's input paths (the dry run on an earlier
+routing found hold buffers in them that slow with the top's input slew);
+the views or the slice's input paths need another look. The hold misses are
+input pins, measured here from the mean of all 83,826 registers rather than
+the top's own, and return registers of ``u_read.u_rotate``. The targets
+script passed 20 of 22 targets and failed the top's cell count in both
+outlines (38,276 and 38,941 placed cells against the 32,000 ceiling).
