@@ -19,7 +19,12 @@ hierarchy -check -top $top
 
 # Generic synthesis. Carries use the Kogge-Stone lookahead, which takes about
 # 150 ps off the slice's longest sums at SS against Yosys's default.
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# -nordff keeps registers out of the read ports of inferred ROMs. Merged, the
+# registers ahead of the top's codebook were copied past it as 40 registers
+# of its outputs (u_codebook.decoded, tpmi_limit) that the RTL does not have,
+# and the sign-off rtl check could not pair them in its random runs. The
+# slice's netlist is the same with and without it.
+synth -top $top -flatten -noabc -nordff -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Registers are named after the signal they drive, so that scan and timing
