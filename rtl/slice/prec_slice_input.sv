@@ -157,8 +157,16 @@ module prec_slice_input #(
     queue_tail <= push_entry;
   end
 
+  // Assertions hold from the first reset on. The registered reset is random
+  // at power-up, so the flag takes its start value from the declaration.
+  // It feeds only assertions, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(queue_push && queue_count == 2'd2 && !queue_pop));
       assert (!(queue_pop && queue_count == 2'd0));
     end
