@@ -18,6 +18,14 @@ set_routing_layers -signal $::env(SLICE_PLACE_LAYERS)
 # Repair and legalisation
 # ============================================================================
 
+# Every input meets a buffer at its pin, and every output leaves from one.
+# The slice's timing model gives an input one pin capacitance and a scalar
+# setup time, whatever slew the top brings: unbuffered, the top saw neither
+# the wire inside the slice nor the delay cells at its far end slowing under
+# the top's slew, and flat timing found pin registers 160 ps short.
+buffer_ports -inputs -buffer_cell $::env(SLICE_PLACE_PORT_BUFFER)
+buffer_ports -outputs -buffer_cell $::env(SLICE_PLACE_PORT_BUFFER)
+
 estimate_parasitics -placement
 repair_design
 

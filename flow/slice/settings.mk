@@ -72,6 +72,7 @@ export SLICE_PLACE_DENSITY  = 0.55
 export SLICE_PLACE_PADDING  = 1
 export SLICE_PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL
 export SLICE_PLACE_LAYERS   = M2-M6
+export SLICE_PLACE_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # ============================================================================
 # Scan chains and enable tree, after global placement
