@@ -6,6 +6,7 @@ set build $::env(TOP_RUN_DIR)
 set reports $build/reports
 source flow/common/open.tcl
 source flow/common/checks.tcl
+source flow/top/ports.tcl
 source flow/top/clock.tcl
 source flow/slice/eco_procs.tcl
 source flow/top/long_nets.tcl
@@ -16,6 +17,12 @@ read_db $build/7_1_finish.odb
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
+# Estimates first, so that repair times the nets that it makes or changes on
+# placement estimates; the extracted wires then stand for every other net.
+# Without them, repair timed its new nets on wire-load models (EST-0027) with
+# no wire at all, and spaced its repeaters so far apart that their nets came
+# out of routing at up to 577 ps of slew.
+estimate_parasitics -placement
 read_spef -corner ss $build/7_1_finish.spef
 read_spef -corner ff $build/7_1_finish.spef
 
@@ -37,8 +44,9 @@ proc misses {} {
   set slews [llength [slew_margin_pins 0]]
   set setup [expr {[dict get $slack "ss setup"] < 0}]
   set hold [expr {min([dict get $slack "ss hold"], [dict get $slack "ff hold"]) < 0}]
-  puts "eco: $slews slew misses, setup miss $setup, hold miss $hold"
-  return [expr {$slews || $setup || $hold}]
+  set bare [llength [bare_ports $::env(TOP_ECO_PORT_CLOCKS)]]
+  puts "eco: $slews slew misses, setup miss $setup, hold miss $hold, $bare ports without a buffer"
+  return [expr {$slews || $setup || $hold || $bare}]
 }
 
 # ============================================================================
@@ -68,6 +76,8 @@ if {[misses]} {
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
   }
+  # Hold buffers can share a port's net with its gates
+  buffer_bare_ports $::env(TOP_ECO_PORT_BUFFER) $::env(TOP_ECO_PORT_CLOCKS)
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $footprints $name] || [dict get $footprints $name] != [[$inst getMaster] getWidth]} {

@@ -41,7 +41,12 @@ set spine_middle [expr {[lindex $slice_boxes 0 3] / double($micron) + $::env(TOP
 set pitch      [expr {$period / round($period / $::env(TOP_PDN_STRAP_PITCH))}]
 set m5_width   $::env(TOP_PDN_M5_WIDTH)
 set m5_spacing 0.072
-set m5_offset  [expr {fmod($channel_middle - $core_x - $m5_width - $m5_spacing / 2.0, $pitch)}]
+# M5 pairs come TOP_PDN_M5_STRAPS times a pitch. The rails' drop between
+# them set the top's peak at the clock buffers of the west column: with one
+# pair a pitch the reduced outline read 1.88% (VDD, top-signoff-1), and with
+# two a pitch, laid on that run's routed database, 0.92%.
+set m5_pitch   [expr {$pitch / $::env(TOP_PDN_M5_STRAPS)}]
+set m5_offset  [expr {fmod($channel_middle - $core_x - $m5_width - $m5_spacing / 2.0, $m5_pitch)}]
 set m6_width   $::env(TOP_PDN_M6_WIDTH)
 set m6_spacing 0.096
 set m6_offset  [expr {fmod($spine_middle - $core_y - $m6_width - $m6_spacing / 2.0, $pitch)}]
@@ -58,7 +63,7 @@ puts [format "straps: slice period %.3f um, pitch %.4f um, offsets M5 %.3f, M6 %
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch -offset $m7_offset \
   -extend_to_boundary -snap_to_grid

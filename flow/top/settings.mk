@@ -92,6 +92,7 @@ export TOP_FP_SOUTH_PIN_PITCH     = 0.108
 
 export TOP_PDN_STRAP_PITCH = 10.8
 export TOP_PDN_M5_WIDTH    = 0.12
+export TOP_PDN_M5_STRAPS   = 2
 export TOP_PDN_M6_WIDTH    = 0.288
 export TOP_PDN_M7_WIDTH    = 0.544
 
@@ -170,11 +171,16 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # Extraction reads the spine's long nets slower than the global route did.
 # Setup, hold and slew margins (ps, ps, percent), and the loss any corner's
 # slack may take (ps). SLVT is allowed here for swaps that keep the layout.
-export TOP_ECO_SETUP_MARGIN    = 10
-export TOP_ECO_HOLD_MARGIN     = 5
+# In top-signoff-1, margins of 10 and 5 ps left setup at -20.7 ps (reduced)
+# and hold at -1.4 ps (base) once the ECO's nets were routed.
+export TOP_ECO_SETUP_MARGIN    = 20
+export TOP_ECO_HOLD_MARGIN     = 10
 export TOP_ECO_SLEW_MARGIN     = 10
 export TOP_ECO_SLACK_TOLERANCE = 5
 export TOP_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# A buffer at each port that repair leaves without one, clock ports aside
+export TOP_ECO_PORT_BUFFER     = BUFx4_ASAP7_75t_L
+export TOP_ECO_PORT_CLOCKS     = core_clk fabric_clk
 # Rows that hold SLVT cells take SLVT fill (DPL-0050 otherwise)
 export TOP_ECO_FILL_CELLS      = $(TOP_FINISH_FILL_CELLS) \
                                  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL \

@@ -166,7 +166,7 @@ $(TOP_RUN_DIR)/7_1_finish.odb $(TOP_RUN_DIR)/7_1_finish.spef &: $(TOP_RUN_DIR)/7
 # The ECO repairs what extraction shows, on the routed and filled database
 $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_1_finish.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
-	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
+	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/ports.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
 	  $(call stage_settings,TOP_ECO_)
 
