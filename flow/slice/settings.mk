@@ -16,6 +16,8 @@ SLICE_RTL ?= rtl/common/prec_pkg.sv \
 # LVT only. SLVT stays out of mapping and is left to later repair under the
 # 28% cap. DFFHQx4 has no scan twin, and SDF and ICG cells are placed by the
 # flow and the RTL only.
+# 1 keeps registers without a reset apart however alike (synth.tcl)
+SLICE_SYNTH_KEEPDC = 0
 SLICE_SYNTH_PERIOD_PS = 1000
 SLICE_SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE_SYNTH_DRIVER    = BUFx2_ASAP7_75t_L

@@ -16,6 +16,7 @@ $(SLICE_DIR)/1_synth.stamp: FORCE
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp $(SYNTH_LIBS)
 	$(call run_logged,$(SLICE_LOGS)/1_synth.log,\
 	  SYNTH_TOP=prec_slice \
+  SYNTH_KEEPDC=$(SLICE_SYNTH_KEEPDC) \
 	  SYNTH_RTL='$(SLICE_RTL)' \
 	  SYNTH_CELL_LIBS='$(SYNTH_LIBS)' \
 	  SYNTH_DFF_LIB='$(filter %_SEQ_LVT_SS_nldm_220123.lib,$(SYNTH_LIBS))' \

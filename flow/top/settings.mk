@@ -44,6 +44,8 @@ export TOP_SLICE_GDS ?= $(BUILD)/slice/7_final.gds
 # Synthesis
 # ============================================================================
 
+# 1 keeps registers without a reset apart however alike (synth.tcl)
+TOP_SYNTH_KEEPDC = 1
 TOP_SYNTH_PERIOD_PS = 1000
 TOP_SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_SYNTH_DRIVER    = BUFx2_ASAP7_75t_L

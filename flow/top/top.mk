@@ -48,6 +48,7 @@ $(TOP_DIR)/1_synth.stamp: FORCE
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp $(SYNTH_LIBS) | $(TOP_VIEW_TARGETS)
 	$(call run_logged,$(TOP_DIR)/logs/1_synth.log,\
 	  SYNTH_TOP=prec_top \
+  SYNTH_KEEPDC=$(TOP_SYNTH_KEEPDC) \
 	  SYNTH_RTL='$(TOP_RTL)' \
 	  SYNTH_CELL_LIBS='$(SYNTH_LIBS)' \
 	  SYNTH_DFF_LIB='$(filter %_SEQ_LVT_SS_nldm_220123.lib,$(SYNTH_LIBS))' \
