@@ -17,11 +17,15 @@ read_db $build/7_1_finish.odb
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-# Estimates first, so that repair times the nets that it makes or changes on
-# placement estimates; the extracted wires then stand for every other net.
-# Without them, repair timed its new nets on wire-load models (EST-0027) with
-# no wire at all, and spaced its repeaters so far apart that their nets came
-# out of routing at up to 577 ps of slew.
+# Fill leaves and incremental routing starts ahead of the parasitics, which
+# repair otherwise finds in another state (EST-0104). Estimates come first,
+# so that repair times the nets that it makes or changes on placement
+# estimates; the extracted wires then stand for every other net. Without
+# them, repair timed its new nets on wire-load models (EST-0027) with no wire
+# at all, and spaced its repeaters so far apart that their nets came out of
+# routing at up to 577 ps of slew.
+remove_fillers
+global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner ss $build/7_1_finish.spef
 read_spef -corner ff $build/7_1_finish.spef
@@ -63,17 +67,16 @@ foreach inst [$block getInsts] {
   dict set footprints [$inst getName] [[$inst getMaster] getWidth]
 }
 
-set started 0
 set changed {}
 if {[misses]} {
-  set started 1
-  remove_fillers
-  global_route -start_incremental
   repair_design -match_cell_footprint -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-  repair_timing -setup -match_cell_footprint -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+  # Buffer removal and pin swaps rewire routed pins, which the incremental
+  # router could not follow on the base outline (GRT-0703)
+  repair_timing -setup -match_cell_footprint -skip_buffer_removal -skip_pin_swap \
+    -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
   if {[misses]} {
     repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+    repair_timing -setup -skip_buffer_removal -skip_pin_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
   }
   # Hold buffers can share a port's net with its gates
@@ -99,13 +102,14 @@ if {[llength $changed]} {
   set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
   global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
   lower_long_nets $lifted
-} elseif {$started} {
+} else {
   global_route -end_incremental
 }
 
-# The routing stage needs the slack before the ECO and whether fill is due
+# The routing stage needs the slack before the ECO and whether fill is due;
+# fill always left above
 set file [open $build/7_2_eco.tcl w]
 puts $file [list set slack_before $slack_before]
-puts $file [list set refill $started]
+puts $file [list set refill 1]
 close $file
 write_db $build/7_2_eco.odb

@@ -5,17 +5,33 @@
 # Sign-off wants a buffer at every port that switches. By the end of the
 # ECO's repair, repair and hold buffers stand at nearly every port; a port
 # that still drives several gates or a register directly, or an output that
-# a register drives, gets one here, placed at the pin. At placement 626 of
-# the ports were bare, and buffering them there would add as many cells.
-# Clock ports have their trees.
+# a register drives, gets one here, placed at the pin. Clock ports have
+# their trees.
+#
+# A port counts as buffered when the cell that drives it (an output) or
+# every cell that it drives (an input) is a buffer, a delay cell or an
+# inverter. In top-signoff-1 sign-off passed outputs driven by an inverter
+# that also fed a gate, and failed inputs that fed a gate beside a buffer.
+proc buffer_like {iterm} {
+  return [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
 proc port_is_buffered {bterm} {
   set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
-    return 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![buffer_like $iterm]} {
+        return 0
+      }
+    }
+    return 1
   }
-  set master [[[lindex $iterms 0] getInst] getMaster]
-  return [regexp {^(BUF|HB)} [$master getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [buffer_like $iterm]
+    }
+  }
+  return 0
 }
 
 # Ports that switch and have no buffer of their own
