@@ -98,9 +98,18 @@ if {[llength $changed]} {
   # Guides of the touched nets
   # ==========================================================================
 
+  # The incremental route keeps the nets' layer classes from its start, so
+  # the lifted long nets still got guides on M2 and M3: in top-eco-2 the
+  # descriptor bus into u_slice_0 and u_slice_5 took 135 um of M2 and 81 um
+  # of M3 (573 ps of wire, -22.6 ps). Guides come from a whole route as at
+  # the global-route stage; only the nets without wires are routed again.
   set nets [destroy_wires $moved]
+  global_route -end_incremental
   set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
-  global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
+  global_route \
+    -congestion_iterations 50 \
+    -resistance_aware \
+    -congestion_report_file $reports/7_2_eco_congestion.rpt
   lower_long_nets $lifted
 } else {
   global_route -end_incremental

@@ -75,10 +75,10 @@ check_supplies $reports
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
-write_db $build/7_final.odb
-write_def $build/7_final.def
-write_verilog -remove_cells [list $::env(TAP_CELL) {*}$::env(TOP_ECO_FILL_CELLS)] $build/7_final.v
-write_sdc $build/7_final.sdc
+write_db $build/7_3_eco.odb
+write_def $build/7_3_eco.def
+write_verilog -remove_cells [list $::env(TAP_CELL) {*}$::env(TOP_ECO_FILL_CELLS)] $build/7_3_eco.v
+write_sdc $build/7_3_eco.sdc
 
 # ============================================================================
 # Extracted timing
@@ -86,15 +86,15 @@ write_sdc $build/7_final.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TOP_FINISH_RCX_RULES)
-write_spef $build/7_final.spef
-read_spef -corner ss $build/7_final.spef
-read_spef -corner ff $build/7_final.spef
+write_spef $build/7_3_eco.spef
+read_spef -corner ss $build/7_3_eco.spef
+read_spef -corner ff $build/7_3_eco.spef
 
 report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/7_final_setup.rpt
+  > $reports/7_3_eco_setup.rpt
 report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/7_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_drv.rpt
+  > $reports/7_3_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_3_eco_drv.rpt
 report_clock_balance [slice_insertions]
 report_clock_slew
 report_worst_slack -max -digits 1

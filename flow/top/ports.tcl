@@ -59,8 +59,11 @@ proc buffer_bare_ports {buffer_cell skip_ports} {
   foreach bterm [bare_ports $skip_ports] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
-    set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
+    # Brackets in a cell's name come out of the SPEF escaped and are not
+    # read back (STA-1648), so bus bits are spelt with underscores
+    set base "port_buffer_[string map {[ _ ] _} $name]"
+    set buffer [odb::dbInst_create $block $master $base]
+    set inner [odb::dbNet_create $block "${base}_net"]
     set in [$buffer findITerm A]
     set out [$buffer findITerm Y]
     if {[$bterm getIoType] eq "INPUT"} {

@@ -178,6 +178,10 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 export TOP_ECO_SETUP_MARGIN    = 20
 export TOP_ECO_HOLD_MARGIN     = 10
 export TOP_ECO_SLEW_MARGIN     = 10
+# The post-route slew round brings its nets this far (percent) under the limit
+export TOP_ECO_SLEW_ROUND_MARGIN = 3
+export TOP_ECO_SLEW_BUFFER       = BUFx4_ASAP7_75t_L
+export TOP_ECO_SLEW_LAYERS       = M4-M7
 export TOP_ECO_SLACK_TOLERANCE = 5
 export TOP_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # A buffer at each port that repair leaves without one, clock ports aside

@@ -155,6 +155,7 @@ $(TOP_RUN_DIR)/6_route.odb: $(TOP_RUN_DIR)/6_route.stamp
 # TOP_GDS_ABSTRACT=1 asks for the slice's abstract in its place, which is
 # good for viewing only. The slice GDS is named in the stamp and is no
 # prerequisite, so that the top never rebuilds the slice.
+TOP_ECO_FILES   := $(addprefix $(TOP_RUN_DIR)/,7_3_eco.odb 7_3_eco.def 7_3_eco.v 7_3_eco.sdc 7_3_eco.spef)
 TOP_FINAL_FILES := $(addprefix $(TOP_RUN_DIR)/,7_final.odb 7_final.def 7_final.v 7_final.sdc 7_final.spef)
 TOP_GDS_SLICE   := $(if $(TOP_GDS_ABSTRACT),,$(TOP_SLICE_GDS))
 
@@ -173,21 +174,32 @@ $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 
 # A routing run that stops on a pin without access point (DRT-1231) is
 # followed by one that routes every net again from its guides
-$(TOP_FINAL_FILES) &: $(TOP_RUN_DIR)/7_final.stamp
+$(TOP_ECO_FILES) &: $(TOP_RUN_DIR)/7_final.stamp
 	$(call run_logged,$(TOP_LOGS)/7_2_eco.log,$(OPENROAD_RUN) flow/top/eco.tcl)
 	$(call run_logged,$(TOP_LOGS)/7_3_eco_route.log,{ $(OPENROAD_RUN) flow/top/eco_route.tcl || \
 	  { grep -q DRT-1231 $(TOP_LOGS)/7_3_eco_route.log && \
 	    TOP_ECO_REROUTE=all $(OPENROAD_RUN) flow/top/eco_route.tcl; }; })
 
+# A last round upsizes the weak drivers that routing left over the slew
+# limit, on the extracted wires
+$(TOP_RUN_DIR)/7_4_slew.stamp: $(TOP_RUN_DIR)/7_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_3_eco.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
+	  flow/slice/eco_procs.tcl flow/top/eco_slew.tcl \
+	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
+	  $(call stage_settings,TOP_ECO_)
+
+$(TOP_FINAL_FILES) &: $(TOP_RUN_DIR)/7_4_slew.stamp
+	$(call run_logged,$(TOP_LOGS)/7_4_slew.log,$(OPENROAD_RUN) flow/top/eco_slew.tcl)
+
 $(TOP_RUN_DIR)/7_gds.stamp: $(TOP_RUN_DIR)/7_final.def FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS_DIR)/prec_slice.lef $(TOP_GDS_SLICE) flow/py/top_gds.py
 
 $(TOP_RUN_DIR)/7_final.gds: $(TOP_RUN_DIR)/7_gds.stamp
-	$(call run_logged,$(TOP_LOGS)/7_4_gds.log,$(PYTHON) flow/py/top_gds.py \
+	$(call run_logged,$(TOP_LOGS)/7_5_gds.log,$(PYTHON) flow/py/top_gds.py \
 	  --slice-gds '$(TOP_GDS_SLICE)' $(TOP_RUN_DIR)/7_final.def $@)
 
 $(TOP_RUN_DIR)/reports/7_final.png: $(TOP_RUN_DIR)/7_final.odb flow/py/top_picture.py
-	$(call run_logged,$(TOP_LOGS)/7_5_picture.log,$(ODB_PYTHON) flow/py/top_picture.py $< $@)
+	$(call run_logged,$(TOP_LOGS)/7_6_picture.log,$(ODB_PYTHON) flow/py/top_picture.py $< $@)
 
 # sign-off reads each revision as build/top_REVISION
 $(BUILD)/top_$(TOP_REVISION): | $(TOP_RUN_DIR)/7_final.gds
