@@ -132,6 +132,10 @@ if {[llength $changed]} {
   destroy_wires $moved
 }
 global_route -end_incremental -congestion_report_file $reports/7_4_slew_congestion.rpt
+
+# Detailed routing takes its layers from the same setting, and pins on M1
+# need M2 and M3 for access (DRT-0255 with M4 as the lowest layer)
+set_routing_layers -signal $::env(TOP_PLACE_LAYERS) -clock $::env(TOP_CTS_LAYERS)
 if {[llength $changed]} {
   detailed_route \
     -droute_end_iter $::env(TOP_DRT_END_ITERATION) \
