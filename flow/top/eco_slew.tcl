@@ -57,12 +57,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The round edits only with TOP_ECO_SLEW_ROUND = 1. In top-eco-4 (base) it
+# cut the slew misses from ten to three, but a halfway buffer on a net with
+# three loads, the descriptor bus into u_slice_4, cost 170 ps of setup
+# (+28.7 to -141.4 ps). It stays off until it buffers only two-pin nets;
+# the stage then only renames, writes and extracts.
+if {!$::env(TOP_ECO_SLEW_ROUND)} {
+  set pins {}
+}
+
 # The nets of the round route on M4 to M7 alone: the incremental router
 # reads each net's layer class once, at its start, and had put long nets on
 # M2 and M3
-remove_fillers
-set_routing_layers -signal $::env(TOP_ECO_SLEW_LAYERS) -clock $::env(TOP_CTS_LAYERS)
-global_route -start_incremental
+if {[llength $pins]} {
+  remove_fillers
+  set_routing_layers -signal $::env(TOP_ECO_SLEW_LAYERS) -clock $::env(TOP_CTS_LAYERS)
+  global_route -start_incremental
+}
 
 # Each net's driver is resized if some size of its family brings the loads
 # within the margin. Where the wire itself sets the slew, a buffer goes
@@ -131,7 +142,9 @@ if {[llength $changed]} {
   check_placement -verbose
   destroy_wires $moved
 }
-global_route -end_incremental -congestion_report_file $reports/7_4_slew_congestion.rpt
+if {[llength $pins]} {
+  global_route -end_incremental -congestion_report_file $reports/7_4_slew_congestion.rpt
+}
 
 # Detailed routing takes its layers from the same setting, and pins on M1
 # need M2 and M3 for access (DRT-0255 with M4 as the lowest layer)
@@ -147,7 +160,9 @@ if {[llength $changed]} {
     error "slew round's detailed route left $violations violations, see $reports/7_4_slew_drc.rpt"
   }
 }
-filler_placement $::env(TOP_ECO_FILL_CELLS)
+if {[llength $pins]} {
+  filler_placement $::env(TOP_ECO_FILL_CELLS)
+}
 check_placement -verbose
 global_connect
 check_supplies $reports

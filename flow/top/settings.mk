@@ -179,6 +179,8 @@ export TOP_ECO_SETUP_MARGIN    = 20
 export TOP_ECO_HOLD_MARGIN     = 10
 export TOP_ECO_SLEW_MARGIN     = 10
 # The post-route slew round brings its nets this far (percent) under the limit
+# The post-route slew round (eco_slew.tcl) is off: see there
+export TOP_ECO_SLEW_ROUND        = 0
 export TOP_ECO_SLEW_ROUND_MARGIN = 3
 export TOP_ECO_SLEW_BUFFER       = BUFx4_ASAP7_75t_L
 export TOP_ECO_SLEW_LAYERS       = M4-M7
