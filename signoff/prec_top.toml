@@ -106,11 +106,6 @@ names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwd
           "ahb_hwdata[15]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave serves bursts as single accesses and treats NONSEQ and SEQ alike, and no register has a writable bit at 12 to 15 or 28 to 31"
 
-[[allow]]
-what   = "constant_output"
-names  = ["ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "no register defines these bits, and both are zero in the ID value, so they always read as zero"
-
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================
