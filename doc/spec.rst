@@ -999,3 +999,11 @@ both levels were routed to GDS and run through the whole sign-off. A later
 change to ``rtl/`` needs a reason from a sign-off report, a review finding
 or a failing test, and its commit names that reason. The reduced outline
 uses the frozen netlist.
+
+One change has been made since, in commit 201afc9: the queue assertions of
+four slice modules wait for a flag that reset sets, because the top's
+gate-level run in top-signoff-1 failed from one of its three random starts
+on an assertion guarded only by the slice's registered reset. The flag feeds
+only assertions; the netlist's function is unchanged. The top's netlist
+changed through synthesis settings alone (no ROM read-port registers, and
+no merged registers without a reset), for the rtl check of top-signoff-1.

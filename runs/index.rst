@@ -144,6 +144,24 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 4,013
      - 21,577 logic
+   * - slice-route-2
+     - final (ECO)
+     - +32.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 3,997
+     - 27,459 placed
+   * - slice-signoff-4
+     - sign-off, SIGNOFF PASS
+     - +32.5
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 3,997
+     - 21,578 logic
 
 2 Records
 =========
@@ -316,3 +334,41 @@ slice-signoff-1. It failed only on the pending rows for the slew and the
 record, which then had nothing under them, and wrote runs/signoff.csv. With
 the rows removed, slice-signoff-3 ended ``SIGNOFF PASS prec_slice: 28
 passed``, in 34 minutes at ``-j 2``.
+
+2.7 slice-route-2 and slice-signoff-4: port buffers and the assertion guard
+----------------------------------------------------------------------------
+
+Two findings at the top changed the slice. Flat timing (flat-timing-1, in
+runs/top_backend.rst) missed setup by 163.5 ps on pin registers such as
+``u_slice_4/u_table.word_data[4]``: a top BUFx4 drove 86.7 fF, and the delay
+cell at the far end of the slice's input wire took 528 ps under that slew::
+
+    place6700/Y (BUFx4_ASAP7_75t_L)       86.7 fF  171.7 ps   49.8   1235.5
+    u_slice_4/hold3633/Y (HB4xp67_ASAP7_75t_L)        72.0 ps  528.3   1763.8
+
+The slice's Liberty view has a pin capacitance of 1.09 fF for that input and
+a scalar setup time, so the top saw neither the wire nor the slew. The
+placement stage now puts a BUFx4 at every input (179) and output (37) before
+repair, so that every slice wire is driven from inside the slice.
+
+The gate-level run of the top had failed from one of its three random
+starts on an assertion in ``prec_slice_input``, which was guarded only by
+the slice's registered reset. The four slice modules with such assertions
+now also wait for a flag that starts at 0 from its declaration and is set by
+reset; synthesis drops it. The netlist's function is unchanged, but ABC's
+mapping moved (22,780 cells against 22,800), so the slice was rebuilt from
+floorplan at 8 threads in 17 minutes (detailed route 688 s)::
+
+    slack ss: setup    32.5  tns      0.0  hold    29.9  hold tns      0.0
+    slack ff: setup   270.6  tns      0.0  hold    13.1  hold tns      0.0
+    utilisation: 11108 um2 of cells, taps and macros over a core of 21081 um2, 52.7%
+    slew: 0 pins within 5% of their limit, 0 over it
+
+The ECO stage found nothing to do. The whole sign-off run on it ended::
+
+    SIGNOFF PASS prec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +32.5 ps, hold +13.1 ps, 21,578 logic cells, 27,459 placed cells,
+29.4 mW and 0.43% IR drop. runs/signoff.csv keeps the figures of
+slice-signoff-3, which lie within the record check's 2% of these.
+

@@ -19,33 +19,33 @@ prec_top-base,bench_cycles_per_symbol,2066
 prec_top-base,bench_read_latency_cycles,9
 prec_top-base,bench_workload_end_ns,32483
 prec_top-base,bench_workload_start_ns,17991
-prec_top-base,cell_area_um2,5224.09
+prec_top-base,cell_area_um2,5337.64
 prec_top-base,core_area_um2,260760
 prec_top-base,die_area_um2,260987
-prec_top-base,excepted_endpoints,254
+prec_top-base,excepted_endpoints,266
 prec_top-base,exceptions,10
-prec_top-base,hold_slack_ns,-0.00139
+prec_top-base,hold_slack_ns,0.002853
 prec_top-base,max_delays_ns,1
 prec_top-base,period_ns,1
-prec_top-base,power_mw,255.577
-prec_top-base,setup_slack_ns,0.005927
-prec_top-base,synth_cells,32078
-prec_top-base,timed_endpoints,26194
-prec_top-base,wire_length_um,591667
+prec_top-base,power_mw,255.605
+prec_top-base,setup_slack_ns,0.028733
+prec_top-base,synth_cells,33104
+prec_top-base,timed_endpoints,26390
+prec_top-base,wire_length_um,622942
 prec_top-reduced,bench_cycles_per_symbol,2066
 prec_top-reduced,bench_read_latency_cycles,9
 prec_top-reduced,bench_workload_end_ns,32483
 prec_top-reduced,bench_workload_start_ns,17991
-prec_top-reduced,cell_area_um2,5262.3
+prec_top-reduced,cell_area_um2,5354.93
 prec_top-reduced,core_area_um2,260760
 prec_top-reduced,die_area_um2,260987
-prec_top-reduced,excepted_endpoints,254
+prec_top-reduced,excepted_endpoints,266
 prec_top-reduced,exceptions,10
-prec_top-reduced,hold_slack_ns,0.00344
+prec_top-reduced,hold_slack_ns,0.005713
 prec_top-reduced,max_delays_ns,1
 prec_top-reduced,period_ns,1
-prec_top-reduced,power_mw,255.81
-prec_top-reduced,setup_slack_ns,-0.02074
-prec_top-reduced,synth_cells,32078
-prec_top-reduced,timed_endpoints,26194
-prec_top-reduced,wire_length_um,589056
+prec_top-reduced,power_mw,255.625
+prec_top-reduced,setup_slack_ns,0.001855
+prec_top-reduced,synth_cells,33104
+prec_top-reduced,timed_endpoints,26390
+prec_top-reduced,wire_length_um,622674

@@ -139,6 +139,62 @@ Figures before the clock tree are for ideal clocks.
      - 0
      - 0
      -
+   * - top-grt-8, base
+     - global route
+     - +5.0
+     - 0
+     - -11.8
+     - 0
+     - 
+     -
+   * - top-grt-8, reduced
+     - global route
+     - -8.4
+     - -8.4
+     - -26.4
+     - 0
+     - 
+     -
+   * - top-eco-2, base
+     - ECO routed
+     - -23.9
+     - -125.7
+     - +8.3
+     - 0
+     - 0
+     -
+   * - top-eco-2, reduced
+     - ECO routed
+     - -12.0
+     - -23.0
+     - +5.9
+     - 0
+     - 0
+     -
+   * - top-eco-3, base
+     - ECO routed
+     - +28.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+   * - top-eco-3, reduced
+     - ECO routed
+     - +1.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+   * - top-eco-4, base
+     - slew round (dropped)
+     - -141.4
+     - -384.3
+     - +8.1
+     - 0
+     - 0
+     -
 
 2 Records
 =========
@@ -466,3 +522,171 @@ input pins, measured here from the mean of all 83,826 registers rather than
 the top's own, and return registers of ``u_read.u_rotate``. The targets
 script passed 20 of 22 targets and failed the top's cell count in both
 outlines (38,276 and 38,941 placed cells against the 32,000 ceiling).
+
+2.12 rtl-trial-1 to rtl-trial-4: the rtl check's mismatches
+-----------------------------------------------------------
+
+The rtl check was run alone (``--only rtl``) on placed databases of new
+netlists, about a minute a run. On the top-signoff-1 netlist the 40
+registers without an RTL partner, ``u_input.u_codebook.decoded`` and
+``tpmi_limit``, came from Yosys's ``memory_dff``: the case table is inferred
+as a ROM, and the registers ahead of it were copied past it into its read
+port. With ``-nordff`` (rtl-trial-1) the netlist holds 5,690 registers, 40
+fewer, and none of those, but the check still failed::
+
+    fail registers: 1618 of 5713 registers' next states differ from the RTL
+    fail macros: 32 of 1464 macro inputs differ from the RTL: u_slice_7/desc_matrix[22], ...
+    note: 23 registers of the RTL have no partner: u_input.g_slice[7].u_dispatch.entry_group[1], ...
+
+Matrix bits 22, 34 and 35 equal bit 11 in every codebook entry, and bit 31
+equals bit 8, so ``opt_merge`` had joined their registers; so too the
+descriptor and symbol strobes, and slice groups that repeat every four
+slices. These registers have no reset, and from power-up a joined register
+differs from one of its RTL pair. Listing the 13 under ``[[retimed]]``
+(rtl-trial-2 and -3, a trial configuration only) brought the register count
+to 82 and left the slice inputs different, since the random runs start them
+apart. Synthesis of the top now runs Yosys's script step by step with
+``-keepdc`` on every opt pass, which keeps registers with don't-care start
+states apart (rtl-trial-4, on the floorplan database)::
+
+    FAIL  rtl          6 of 7 items passed, 26 s
+            fail pending/*: nothing fails under the pending row prec_top-base:rtl: remove the row
+
+The top grew from 32,002 to 33,112 cells after synthesis. The slice keeps
+the plain script; its netlist is byte-identical.
+
+2.13 ir-trial-1: a second M5 pair in each pitch
+-----------------------------------------------
+
+The reduced outline's peak drop sat at the clock buffers of the west column
+(``clkbuf_3_4_0_clock_tap_0_net`` at 32.1, 169.0), with an average drop of
+1.34 mV against a peak of 13.2 mV: the M2 rails between M5 pairs 10.8 um
+apart. The grid of the routed reduced outline of top-signoff-1 was laid again
+with two M5 pairs in each pitch and the sign-off ir check run on it alone::
+
+    before  Worstcase IR drop: 1.32e-02 V   (1.88%)
+    after   Worstcase IR drop: 6.41e-03 V   (0.92%)
+
+The top's grid now has two M5 pairs a pitch on both outlines.
+
+2.14 top-eco-2: the ECO's parasitics and ports
+----------------------------------------------
+
+The ECO of top-eco-1 read the SPEF and repaired without estimated
+parasitics, so repair timed the nets it made on wire-load models
+(``EST-0027``), with no wire at all; its repeaters came out of routing at up
+to 577 ps of slew. Estimating placement parasitics before reading the SPEF
+keeps the extracted wires for every other net and times new nets on
+estimates, but repair then stopped with ``EST-0104`` until the incremental
+routing was started ahead of both. On the base outline the footprint round
+of setup repair then stopped with ``GRT-0703`` on a rewired pin, and buffer
+removal and pin swaps are now left out of the ECO's setup repair. The port
+test follows sign-off's judgement in top-signoff-1 (an inverter driving an
+output passes, an input that feeds a gate beside a buffer fails) and finds
+the same five ports on both outlines, which now get a BUFx4 each.
+
+2.15 top-grt-8 to top-eco-4: the rebuilt top on the new slice views
+--------------------------------------------------------------------
+
+Both outlines were built again from synthesis (base at 8 threads, reduced at
+6) on the -keepdc netlist, the slice views of slice-signoff-4 and the grid
+with two M5 pairs a pitch. Global routing took 31 minutes on the base outline
+and 16 on the reduced; detailed routing 31 minutes (base). After the global
+route's repair the base outline stood at +5.0 ps setup and -11.8 ps hold,
+the reduced at -8.4 and -26.4 ps.
+
+In top-eco-2 the ECO ran with estimated parasitics under the SPEF, and its
+incremental route gave the nets it touched guides on M2 and M3. A
+descriptor bus into ``u_slice_0`` and ``u_slice_5`` took 135 um of M2 and
+81 um of M3, 573 ps of wire::
+
+    wire12889/Y (BUFx24_ASAP7_75t_L)   85.8 fF   18.9 ps    34.8    990.7
+    u_slice_5/desc_matrix[45] (prec_slice)     1724.9 ps   572.9   1563.6   -22.6 ps
+
+so setup fell from +15.7 ps before the ECO to -23.9 ps after it. In
+top-eco-3 the ECO takes its guides from a whole resistance-aware route with
+the long nets lifted, as at the global-route stage. The ECO's detailed route
+took 24 minutes on the base outline; on the reduced outline it stopped with
+``DRT-1231`` and routed every net again from the guides (65 minutes). The
+results::
+
+    base     slack ss setup  15.7 ps before,  28.7 after;  ff hold  -2.7 before,  9.7 after
+             slew: 10 pins within 0% of their limit, 10 over it (_58419_/Y 389.03 ps)
+    reduced  slack ss setup -19.1 ps before,   1.9 after;  ff hold -30.1 before,  6.0 after
+             slew: 24 pins within 0% of their limit, 24 over it (_58425_/Y 429.67 ps)
+
+The slew misses are weak drivers of spine nets that the whole route moved,
+for example an INVx2 behind 215 um of M6. No size of the driver's family
+brings such a net under the limit, since the wire sets the slew. A
+post-route slew round (top-eco-4, base) resized the drivers where a size
+served and split the other nets with a BUFx4 halfway to the farthest load.
+It left three pins over the limit, but one halfway buffer sat on a net with
+three loads, the descriptor bus into ``u_slice_4``, and setup fell to
+-141.4 ps::
+
+    slew_buffer_1213105/Y (BUFx4_ASAP7_75t_L)  83.7 fF  214.0 ps  165.6   1131.8
+    u_slice_4/desc_matrix[0] (prec_slice)             586.0 ps  195.0   1689.1   -141.4 ps
+
+The round is therefore off (``TOP_ECO_SLEW_ROUND = 0``), and the final
+databases are those of top-eco-3, with the port buffers renamed. A round
+that splits only two-pin nets, and buffers a multi-load net at its own
+branch point, is the next step.
+
+2.16 top-signoff-2, flat-timing-2: whole sign-off of the rebuilt top
+--------------------------------------------------------------------
+
+Both outlines ran the whole sign-off (``--record``, 8 and 6 cores) on the
+final databases of top-eco-3. The base outline::
+
+    SIGNOFF FAIL prec_top-base (not signed off): 27 passed; failed: structure; open: electrical
+
+Setup is +28.7 ps and hold +2.9 ps over every mode and corner; rtl, equiv
+and gatesim (24 of 24 runs) pass, so do IR drop (0.70%), DRC (0), LVS,
+crossings, clocks (latency 811 ps, skew 65.4 ps, port registers 37.8 ps from
+the mean), coverage, mutants and levels. The block holds 202,533 logic
+cells over both levels, the top 29,909 of them and 38,707 placed cells.
+The structure check failed only on two ``[[allow]]`` names that no longer
+match a finding: with ``-keepdc`` the registers behind ``ahb_hrdata[29]``
+and ``[31]`` stay, and those outputs are no longer tied. With the entry
+removed the check passes alone on both outlines::
+
+    PASS  structure    7 of 7 items passed, 28 s
+
+The electrical misses are the ten slew pins of top-eco-3.
+
+On the reduced outline setup, hold, rtl, gatesim and IR drop pass as well;
+the clocks check fails on the port registers::
+
+    fail port_skew/func/SS/core_clk: 0.054399 ns (at most 0.05), u_read.u_request.request_start_bin[7]_reg/CLK at 0.7566, mean 0.811; 12 of 569 port registers over
+
+where top-signoff-1 read 44.3 ps on the same outline. The reduced outline's
+figures: setup +1.9 ps, hold +5.7 ps, IR drop 1.29% (the trial of section
+2.13 read 0.92% on the older placement), DRC 0, clock skew 91.9 ps, 38,948
+placed cells. Its verdict::
+
+    SIGNOFF FAIL prec_top-reduced (not signed off): 26 passed; failed: structure, clocks; open: electrical
+
+The targets script (targets-2) passes 20 of 22 targets and fails the top's
+placed cells in both outlines (38,707 and 38,948 against 32,000).
+
+The own scripts ran on the netlists and SPEF that these runs wrote. Scan
+shift passes on all 20 chains of each outline (38,256 scan flops) and on
+the slice's two, and the four-state simulation on both outlines. Flat
+timing still fails::
+
+    FAIL  func SS    setup -155.3 ps at 130 endpoints, hold -8.9 ps at 7 endpoints (base)
+    FAIL  func FF    setup +227.8 ps, hold -12.1 ps at 311 endpoints (base)
+    FAIL  func SS    setup -197.4 ps at 126 endpoints, hold +4.0 ps (reduced)
+
+The worst path shows why the slice's port buffers did not close it: the
+slice's hold repair inserted its delay cell between the pin and the new
+input buffer, so the pin again drives an HB4xp67, which takes 538 ps under
+the top's slew::
+
+    place6334/Y (BUFx4_ASAP7_75t_L)                78.8 fF  116.0 ps   50.5   1214.2
+    u_slice_4/hold2449/Y (HB4xp67_ASAP7_75t_L)               68.2 ps  537.9   1752.1
+    u_slice_4/input1939/Y (BUFx4_ASAP7_75t_L)                16.1 ps   47.2   1799.3
+
+Keeping the slice's hold repair off the nets between a port and its buffer
+(dont_touch on those nets), then rebuilding the slice and the top, is the
+next step.

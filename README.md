@@ -16,31 +16,38 @@ reduced-outline revision.
 
 ![Routed top, base outline](doc/images/prec_top_route.png)
 
-The picture shows the routed top of run `top-eco-1` (base outline): row 2 of
+The picture shows the routed top of run `top-eco-3` (base outline): row 2 of
 slices at the top, row 1 at the bottom, the spine between them, and the notch
 at the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f3d261c
-(see the specification, section 13).
+The design is **not signed off**. The RTL is frozen at commit f3d261c,
+with one later change to the slice's assertions whose reason its commit
+names (see the specification, section 13).
 
 Both levels are routed to GDS, and the sign-off command has run whole on
 the slice and on both outlines of the top, in the functional and the scan
-shift mode at SS, TT and FF. The slice is signed off (`slice-signoff-3`,
-SIGNOFF PASS, 28 checks). The top is not: in `top-signoff-1` the base
-outline passed 25 checks and the reduced outline 24, among them DRC, LVS,
-equivalence, crossings, clocks, coverage and mutants. The misses are slew
-on the repeater nets that the top's ECO added (up to 577 ps against 320 ps)
-and five ports without a buffer, hold at FF on three input paths of the
-base outline (-1.4 ps), setup on the core reset into `u_slice_4` in the
-reduced outline (-20.7 ps), the reduced outline's IR drop (1.88% against the
-top's 1.5%), a slice assertion that fires from one of the three random
-gate-level starts, and a random-run mismatch of the rtl check downstream of
-the codebook ROM. Flat timing across the hierarchy, the project's own check,
-misses setup by 163.5 ps on table and descriptor bits into the slices' pin
-registers, which the slice's timing view does not show. The top holds
-38,276 placed cells against about 16,000 planned.
+shift mode at SS, TT and FF. The slice is signed off (`slice-signoff-4`,
+SIGNOFF PASS, 28 checks), rebuilt with a buffer at every port. On the top
+(`top-signoff-2`) setup and hold are met at every corner and mode on both
+outlines, and rtl, equiv, gatesim, IR drop, LVS, crossings, coverage and
+mutants pass. Still open on the top:
+
+- electrical: slew over the 320 ps limit on 10 pins (base, up to 389 ps)
+  and 24 (reduced, up to 430 ps), weak drivers of spine nets behind long
+  wires after the ECO's reroute;
+- clocks (reduced outline only): port registers up to 54.4 ps from the mean
+  clock arrival against 50 ps;
+- structure: two stale `[[allow]]` names failed the whole runs; with them
+  removed the check passes on both outlines (`--only structure`), but no
+  whole run has been made since.
+
+The project's flat timing across the hierarchy misses setup by 155.3 ps
+(base) on pin registers of `u_slice_4`: the slice's hold repair put delay
+cells between those pins and their new input buffers, and the slice's timing
+view does not show how they slow under the top's slew. The top holds more
+placed cells than its ceiling (about 38,500 against 32,000).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -53,30 +60,32 @@ Each figure names the run that produced it; `runs/index.rst` and
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +33.9 ps; top +5.9 ps (base), -20.7 ps (reduced) on the slice views; flat -163.5 ps (base) | `slice-signoff-3`, `top-signoff-1`, `flat-timing-1` |
-| Hold at FF and SS | no violation | slice +11.3 ps (FF); top -1.4 ps (base), +3.4 ps (reduced) at FF; flat -13.4 ps (base, FF) | `slice-signoff-3`, `top-signoff-1`, `flat-timing-1` |
-| Cells per slice | about 24,000 | 21,577 logic cells, 27,551 placed | `slice-signoff-3` |
-| Cells at the top | about 16,000 (ceiling 32,000) | 29,187 logic cells, 38,276 placed (base) | `top-signoff-1`, `targets-1` |
-| Cells in the block | about 208,000 | 201,803 logic cells over both levels | `top-signoff-1` |
-| SRAMs | 40 | 40 placed, 5 in each slice | `targets-1` |
-| Slice utilisation | 53% routed | 52.77% | `targets-1` |
-| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `targets-1` |
-| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `targets-1` |
-| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere | `targets-1` |
-| SLVT share | at most 28% | slice 1 of 27,551 cells; top 31 of 38,276 (base) | `targets-1` |
-| Static IR drop | 3% over the levels, 1.5% at the top | 1.77% (slice 0.40% and top 1.37%, base); 2.28% (top 1.88%, reduced) | `targets-1` |
+| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +32.5 ps; top +28.7 ps (base), +1.9 ps (reduced) on the slice views; flat -155.3 ps (base), -197.4 ps (reduced) | `slice-signoff-4`, `top-signoff-2`, `flat-timing-2` |
+| Hold at FF and SS | no violation | slice +13.1 ps (FF); top +2.9 ps (base), +5.7 ps (reduced), worst over modes and corners; flat -12.1 ps (base, FF), -8.1 ps (reduced, FF) | `slice-signoff-4`, `top-signoff-2`, `flat-timing-2` |
+| Cells per slice | about 24,000 | 21,578 logic cells, 27,459 placed | `slice-signoff-4` |
+| Cells at the top | about 16,000 (ceiling 32,000) | 29,909 logic cells; 38,707 placed (base), 38,948 (reduced): over the ceiling | `top-signoff-2`, `targets-2` |
+| Cells in the block | about 208,000 | 202,533 logic cells over both levels | `top-signoff-2` |
+| SRAMs | 40 | 40 placed, 5 in each slice | `targets-2` |
+| Slice utilisation | 53% routed | 52.69% | `targets-2` |
+| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `targets-2` |
+| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `targets-2` |
+| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere | `targets-2` |
+| SLVT share | at most 28% | slice 0 of 27,459 cells; top 2 of 38,707 (base), 19 of 38,948 (reduced) | `targets-2` |
+| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.43%; top 0.70% (base), 1.29% (reduced); over the levels 1.13% (base) and 1.72% (reduced) | `slice-signoff-4`, `top-signoff-2` |
 | Read latency | at most 10 cycles | 9 cycles in every burst | bench `test=workload` |
 | Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | bench `test=workload` |
-| Clock at the top | | latency 802 ps, skew 74.7 ps, port registers 46.6 ps from the mean (SS, base) | `top-signoff-1` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `top-signoff-1` |
-| Power | | slice 29.4 mW, block 255.6 mW with the SRAMs at 1.8 mW each (estimate) | `slice-signoff-3`, `top-signoff-1` |
-| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean, at both levels | `slice-signoff-3`, `top-signoff-1` |
+| Clock at the top | | latency 811 ps, skew 65.4 ps, port registers 37.8 ps from the mean (SS, base); port registers 54.4 ps from the mean (reduced, against 50 ps) | `top-signoff-2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `top-signoff-2` |
+| Power | | slice 29.4 mW, block 255.6 mW with the SRAMs at 1.8 mW each (estimate) | `slice-signoff-4`, `top-signoff-2` |
+| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base; top reduced | `slice-signoff-4`, `top-signoff-2` |
 
-The own scripts ran on the netlists and parasitics that `top-signoff-1` and
-`slice-signoff-3` wrote: scan shift through all 20 chains of both outlines
-and the two of the slice (pass), the four-state simulation of both outlines
-(pass), flat timing (fail, as above) and the targets (`targets-1`, the top's
-placed cell count fails). `signoff/pending` says the same for each.
+The own scripts ran on the netlists and parasitics that `top-signoff-2` and
+`slice-signoff-4` wrote: scan shift through all 20 chains of both outlines
+(38,256 scan flops) and the two of the slice (pass), the four-state
+simulation of both outlines (pass), flat timing (`flat-timing-2`, fail, as
+above) and the targets (`targets-2`). `signoff/pending` says the same for
+each. The sign-off command is the project's sign-off; these scripts cover
+only what it does not measure.
 
 ## Layout of the repository
 
