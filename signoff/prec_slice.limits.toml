@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 48000                      # ceiling, twice the planned 24,000
+cells = 48000                      # planned size for the size check: twice the estimate of 24,000
 
 [limits]
 ir_drop_pct = 1.5                  # the slice's share of the 3% static drop per rail
@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the slice at 53% utilisation, routed
+[[goal]]
+figure = "die_area_um2"
+max = 21800

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling, twice the planned 16,000 of the top's own logic
+cells = 32000                      # planned size for the size check: twice the estimate of 16,000
 
 [limits]
 ir_drop_pct = 1.5                  # the top's share of the 3% static drop per rail
@@ -69,3 +69,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2100
+
+# Outline at RTL freeze: bounding rectangle of the L, both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 262000
