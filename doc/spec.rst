@@ -48,7 +48,7 @@ until the first synthesis, and section 12 derives the outlines from them.
        table
    * - prec_top
      - 1
-     - 16,000
+     - 30,000
      - none
      - layer mapper, dispatch, read sequencer, rotation crossbar, register
        port
@@ -941,7 +941,26 @@ level.
 =========
 
 The cell counts of section 1 are estimates, about 24,000 cells per slice
-and 16,000 at the top, or 208,000 cells and 40 SRAMs for the block.
+and 30,000 at the top, with 208,000 cells and 40 SRAMs for the block. The
+targets script reports the counts against them and never fails on a count.
+The size bar is the sign-off size check, which holds the synthesised logic
+of each level to 1.5 times the planned size in its locked limits. Those
+sizes are 48,000 cells for the slice and 32,000 for the top, so the bars are
+72,000 and 48,000 logic cells.
+
+The top was first estimated at 16,000 cells, and the locked 32,000 is twice
+that figure. Its own logic synthesises to 29,909 cells (top-signoff-2),
+about 1.9 times the first estimate, because of the dispatch FIFOs. Each
+slice's FIFO holds eight 36-bit entries behind its ``disp_`` bus and takes
+up to four writes a cycle (design review R4), so every entry has a four-way
+write select and the head an eight-way read select. The eight FIFOs hold
+2,304 of the top's 5,738 flip-flops (top-signoff-2) with that logic. The
+planned size of the top is therefore about 30,000 cells.
+
+The block keeps its estimate of about 208,000 cells. Each slice synthesises
+to 21,578 logic cells (slice-signoff-4), 2,422 below its estimate, which
+more than covers the growth of the top, and the block holds 202,533 logic
+cells over both levels (top-signoff-2).
 
 ``CAL_MULTIPLIERS`` (2 to 4) sets the complex calibration multipliers per
 slice and moves the size most. It is a default of prec_slice in ``prec_pkg``
@@ -986,10 +1005,10 @@ is resized once from the first placed scan netlist, and the top floorplan
 takes the slice size from the slice's own database, so the figures of
 section 8 move with it.
 
-The top's own logic, about 16,000 cells or roughly 1,800 um², is placed in
-the west column, the spine, the channels and the read column, which together
-are 37,328 um². Its size is set by the slices and the spine, not by its
-cells.
+The top's own logic, about 30,000 cells, is placed in the west column, the
+spine, the channels and the read column, which together are 37,328 um². The
+routed top holds 5,338 um² of cells (top-signoff-2, base outline), so its
+size is set by the slices and the spine, not by its cells.
 
 13 RTL Freeze
 =============

@@ -162,6 +162,15 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 3,997
      - 21,578 logic
+   * - compare-top-1
+     - pin comparison, final databases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 2 Records
 =========

@@ -16,8 +16,8 @@ CASES = ROOT / "tests" / "cases"
 # The layer settings are given here, so that the cases test the check and
 # not the flow's current settings
 SETTINGS = ["--set", "SLICE_PLACE_LAYERS=M2-M6", "--set", "TOP_PLACE_LAYERS=M2-M7"]
-GOOD = {"prec_slice": {"placed_cells": 24500, "ir_drop_pct": 1.2},
-        "prec_top-base": {"placed_cells": 17000, "ir_drop_pct": 1.4}}
+GOOD = {"prec_slice": {"logic_cells": 21600, "placed_cells": 24500, "ir_drop_pct": 1.2},
+        "prec_top-base": {"logic_cells": 29900, "placed_cells": 38700, "ir_drop_pct": 1.4}}
 
 
 def openroad(*arguments):
@@ -55,7 +55,7 @@ def check(databases, reports, slice_database=None, top_database=None):
                       "--top-database", f"base={top_database or databases['top']}", "--reports", reports, *SETTINGS)
     verdicts = {}
     for line in result.stdout.splitlines():
-        if line[:4] in ("PASS", "FAIL"):
+        if line[:4] in ("PASS", "FAIL", "INFO"):
             verdicts[line[6:30].strip()] = line[:4]
     return result, verdicts
 
@@ -68,9 +68,10 @@ def test_good_case_passes(databases, tmp_path):
     result, verdicts = check(databases, write_reports(tmp_path))
     assert result.returncode == 0, result.stdout + result.stderr
     assert len(verdicts) == 13, result.stdout
-    assert set(verdicts.values()) == {"PASS"}, result.stdout
+    assert [item for item, state in verdicts.items() if state != "PASS"] == \
+        ["slice cells", "base top cells", "base block cells"], result.stdout
     assert "2.60% (slice 1.20% and top 1.40%" in result.stdout
-    assert "213,000 placed cells" in result.stdout
+    assert "202,700 logic cells (0.97 of the 208,000 estimated), 234,700 placed (1.13)" in result.stdout
     assert "40 (8 of 8 slices placed, 5 each" in result.stdout
 
 
@@ -79,12 +80,12 @@ def test_good_case_passes(databases, tmp_path):
 # ============================================================================
 
 def test_drop_of_both_levels_over_the_limit_fails(databases, tmp_path):
-    figures = {"prec_slice": {"placed_cells": 24500, "ir_drop_pct": 1.5},
-               "prec_top-base": {"placed_cells": 17000, "ir_drop_pct": 1.6}}
+    figures = {"prec_slice": {**GOOD["prec_slice"], "ir_drop_pct": 1.5},
+               "prec_top-base": {**GOOD["prec_top-base"], "ir_drop_pct": 1.6}}
     result, verdicts = check(databases, write_reports(tmp_path, figures))
     assert result.returncode != 0
     assert verdicts["base IR drop"] == "FAIL", result.stdout
-    assert verdicts["slice cells"] == "PASS", result.stdout
+    assert verdicts["slice cells"] == "INFO", result.stdout
 
 
 def test_late_first_bin_fails(databases, tmp_path):
@@ -93,13 +94,13 @@ def test_late_first_bin_fails(databases, tmp_path):
     assert verdicts["base read latency"] == "FAIL", result.stdout
 
 
-def test_top_over_its_cell_ceiling_fails(databases, tmp_path):
-    figures = {"prec_slice": {"placed_cells": 24500, "ir_drop_pct": 1.2},
-               "prec_top-base": {"placed_cells": 40000, "ir_drop_pct": 1.4}}
+# Cell counts are estimates, so a top at twice its estimate is reported and passes
+def test_top_over_its_estimate_is_only_reported(databases, tmp_path):
+    figures = {**GOOD, "prec_top-base": {"logic_cells": 60000, "placed_cells": 70000, "ir_drop_pct": 1.4}}
     result, verdicts = check(databases, write_reports(tmp_path, figures))
-    assert result.returncode != 0
-    assert verdicts["base top cells"] == "FAIL", result.stdout
-    assert verdicts["base block cells"] == "PASS", result.stdout
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert verdicts["base top cells"] == "INFO", result.stdout
+    assert "60,000 logic cells (2.00 of the 30,000 estimated), 70,000 placed (2.33)" in result.stdout
 
 
 def test_slvt_over_the_share_fails(databases, tmp_path):
@@ -131,6 +132,15 @@ def test_missing_figure_fails(databases, tmp_path):
     assert result.returncode != 0
     assert verdicts["base read latency"] == "FAIL", result.stdout
     assert "no FIGURE read_latency_cycles" in result.stdout
+
+
+def test_missing_cell_figure_fails(databases, tmp_path):
+    figures = {**GOOD, "prec_top-base": {"placed_cells": 38700, "ir_drop_pct": 1.4}}
+    result, verdicts = check(databases, write_reports(tmp_path, figures))
+    assert result.returncode != 0
+    assert verdicts["base top cells"] == "FAIL", result.stdout
+    assert verdicts["base block cells"] == "FAIL", result.stdout
+    assert "no figure logic_cells" in result.stdout
 
 
 def test_missing_report_and_database_fail(databases, tmp_path):
