@@ -17,6 +17,7 @@ ci:
 include flow/common/common.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
+-include flow/handoff/handoff.mk
 include flow/signoff.mk
 
 FORCE:

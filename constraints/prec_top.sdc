@@ -68,8 +68,12 @@ set core_outputs  [get_ports {in_ready ifft_req_ready ifft_valid ifft_data*}]
 set ahb_inputs    [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set ahb_outputs   [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk fabric_clk}]
+# Views for chip integration are written without a driving cell, since the
+# timing model would otherwise count it into every arc
+if {![info exists ::prec_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk fabric_clk}]
+}
 set_load 5  [all_outputs]
 set_load 10 $ahb_outputs
 

@@ -162,6 +162,15 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 3,997
      - 21,578 logic
+   * - handoff-1
+     - hand-off views, read back
+     - +28.7
+     - 0
+     - +2.6 (FF)
+     -
+     -
+     -
+     -
    * - compare-top-1
      - pin comparison, final databases
      -
