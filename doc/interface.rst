@@ -343,7 +343,8 @@ accepted at edge E0 it is low at edges E0 + 1 to E0 + 511, so the next request
 can be accepted at E0 + 512 at the earliest.
 
 Requests always address the oldest finished symbol. A symbol is finished when
-every slice has written all its samples to the buffers. An antenna can be
+every slice has written all its samples to the buffers, at the time given in
+section 4.3. An antenna can be
 requested any number of times and in any order, and every request returns the
 same stored data. ``r0`` can take any value and can differ between requests.
 The block moves to the next symbol when it accepts the request for the fourth
@@ -368,6 +369,37 @@ A request accepted at E0 + 512 starts its first beat right after the last
 beat of the running burst, so ``ifft_valid`` stays high across back-to-back
 bursts. A request accepted later starts 9 cycles after its own acceptance.
 ``ifft_data`` is zero in every cycle with ``ifft_valid`` low.
+
+4.3 Finish Latency
+------------------
+
+A symbol of L layers whose last beat is accepted at edge E is finished at
+edge F = E + 24 + L + W. The fixed part covers the input and dispatch
+pipeline, the L cycles that the last subcarrier takes on its slice's dispatch
+bus, the slice datapath, the buffer write and the return of done to the read
+sequencer. From F on the symbol can be requested. If it is the oldest
+symbol and nothing else holds ``ifft_req_ready`` low (section 4.1),
+``ifft_req_ready`` is high at F and a request can be accepted there, and it
+is low at every edge before F.
+
+W is the time that the symbol's last layer symbols wait in the dispatch FIFOs
+and its last buffer words wait behind SRAM reads. It lies between 0 and 17
+cycles, because a dispatch FIFO holds at most seven entries ahead of the last
+one, which leave one every two cycles for L = 1, and reads hold a buffer for
+at most three cycles in a row.
+
+A read delays only the writes of the antenna that it reads. Each slice writes
+the two antennas of a pair (0 and 1, 2 and 3) in the same cycle, so W does
+not change when the antennas of the running bursts are exchanged within a
+pair.
+
+W is exactly 0 for a quiet symbol, which meets all of the following
+conditions:
+
+* no beat was accepted in the 16 edges before its ``in_sop`` beat,
+* L is 2 to 4, or L is 1 and the symbol has at most two beats,
+* every burst accepted before F had its last beat taken more than 16 edges
+  before E.
 
 5 Register Port
 ===============

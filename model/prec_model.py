@@ -32,6 +32,12 @@ ID_VALUE = 0x5052_0100
 PERM_RESET = 0xE4
 CAL_FIELD_MASK = 0x0FFF_0FFF
 
+# Finish latency, in edges from the symbol's last beat
+FINISH_BASE = 24
+FINISH_WAIT = 17
+QUIET_INPUT = 16
+QUIET_READS = 16
+
 # STATUS bits
 TPMI_ERR = 1 << 0
 BINS_ERR = 1 << 1
@@ -139,6 +145,23 @@ def word_address(half, position):
 
 def bins_valid(bins):
     return 4 <= bins <= BINS and bins % 4 == 0
+
+
+# ----------------------------------------------------------------------------
+# Finish latency
+# ----------------------------------------------------------------------------
+
+# idle_edges counts the edges without an accepted beat just before the
+# in_sop beat, burst_gap the edges from the last beat of the latest burst to
+# the symbol's last beat.
+def symbol_quiet(layer_count, beats, idle_edges, burst_gap):
+    return (idle_edges >= QUIET_INPUT and (layer_count > 1 or beats <= 2)
+            and burst_gap > QUIET_READS)
+
+
+def finish_window(layer_count, quiet):
+    earliest = FINISH_BASE + layer_count
+    return earliest, earliest if quiet else earliest + FINISH_WAIT
 
 
 # ----------------------------------------------------------------------------

@@ -357,6 +357,10 @@ package prec_bench_pkg;
     longint      open_cycle;
     longint      complete_cycle;
     bit          complete;
+    int          beats;
+    bit          input_quiet;
+    bit          finish_seen;
+    bit          finish_exact;
 
     // Candidate PERM and CTRL.SUBSET pairs, narrowed as lanes match
     int          option_count;
@@ -389,6 +393,10 @@ package prec_bench_pkg;
       this.received    = 0;
       this.samples     = new[bin_count * layers];
       this.complete    = 0;
+      this.beats       = 0;
+      this.input_quiet = 0;
+      this.finish_seen = 0;
+      this.finish_exact = 0;
       this.option_count = 0;
       this.option_alive = 0;
       this.late_fixed  = 0;

@@ -35,9 +35,17 @@ module prec_tb;
   // the half and one for in_ready
   localparam int FREE_TO_OPEN   = 2;
 
+  // A symbol is finished FINISH_BASE + L edges after its last beat, later
+  // by at most FINISH_WAIT when its last entries queue in the dispatch FIFOs
+  // or its last words wait behind SRAM reads. The wait is zero for a quiet
+  // symbol (Interface Specification, section 4.3).
+  localparam int FINISH_BASE    = 24;
+  localparam int FINISH_WAIT    = 17;
+  localparam int QUIET_INPUT    = 16;
+  localparam int QUIET_READS    = 16;
+
   // Bounds the bench sets where the port rules give none, well above the
   // planned pipeline depths
-  localparam int FINISH_BOUND   = 128;
   localparam int EVENT_LAG      = 32;
   localparam int AHB_WAIT_LIMIT = 2000;
   localparam int ERROR_LIMIT    = 20;
@@ -196,6 +204,8 @@ module prec_tb;
 
   symbol_record symbol_by_index[int];
   longint       accept_cycles[$];
+  longint       sweep_anchor;
+  int           sweep_parity;
   bit           background_stop;
 
   // ==========================================================================
@@ -328,6 +338,14 @@ module prec_tb;
   int           latency_low;
   int           latency_high;
 
+  longint       last_beat_edge;
+  longint       last_burst_end;
+  symbol_record watched_symbol;
+  int           finish_low;
+  int           finish_high;
+  int           finish_count;
+  int           finish_exact_count;
+
   function automatic symbol_record head_symbol();
     foreach (symbols[i]) begin
       if (!symbols[i].moved_on) begin
@@ -344,6 +362,7 @@ module prec_tb;
     input_dropping = 0;
     open_symbol    = null;
     half_free_edge = -1;
+    watched_symbol = null;
   endfunction
 
   function automatic void core_reset_asserted();
@@ -359,6 +378,20 @@ module prec_tb;
 
   function automatic bit bins_valid(int bin_count);
     return bin_count >= 4 && bin_count <= 4096 && bin_count % 4 == 0;
+  endfunction
+
+  // Nothing queued in the dispatch FIFOs and no SRAM read near the last writes
+  function automatic bit symbol_quiet(symbol_record symbol);
+    return symbol.input_quiet && (symbol.layers > 1 || symbol.beats <= 2) &&
+           last_burst_end + QUIET_READS < symbol.complete_cycle;
+  endfunction
+
+  function automatic longint finish_earliest(symbol_record symbol);
+    return symbol.complete_cycle + FINISH_BASE + symbol.layers;
+  endfunction
+
+  function automatic longint finish_latest(symbol_record symbol);
+    return finish_earliest(symbol) + (symbol_quiet(symbol) ? 0 : FINISH_WAIT);
   endfunction
 
   function automatic bit subset_allows(logic [1:0] subset, int layers, int tpmi);
@@ -440,6 +473,7 @@ module prec_tb;
       open_symbol.samples[open_symbol.received] = beat.data[32*k +: 32];
       open_symbol.received++;
     end
+    open_symbol.beats++;
     if (open_symbol.received == open_symbol.total) begin
       open_symbol.complete       = 1;
       open_symbol.complete_cycle = edge_index;
@@ -449,7 +483,11 @@ module prec_tb;
   endfunction
 
   function automatic void accept_beat(beat_t beat, longint edge_index);
+    bit quiet;
+
     beats_accepted++;
+    quiet          = edge_index > last_beat_edge + QUIET_INPUT;
+    last_beat_edge = edge_index;
     if (reset_window(edge_index)) begin
       return;
     end
@@ -467,6 +505,7 @@ module prec_tb;
       end
       input_dropping = 0;
       open_new_symbol(beat, edge_index);
+      open_symbol.input_quiet = quiet;
       take_lanes(beat, edge_index);
     end else if (!input_dropping) begin
       status_event(STATUS_ORPHAN, edge_index);
@@ -513,6 +552,7 @@ module prec_tb;
         first_beat = last_beat + 1;
       end
     end
+    last_burst_end = first_beat + BURST_BEATS - 1;
     if (first_beat - edge_index > LATENCY_LIMIT) begin
       fail($sformatf("request accepted %0d cycles before its first beat can follow",
                      first_beat - edge_index));
@@ -630,7 +670,9 @@ module prec_tb;
     bit           running;
     longint       beats_left;
     bit           allowed;
+    bit           unread;
     bit           finished_for_sure;
+    int           latency;
 
     symbol     = head_symbol();
     pending    = 0;
@@ -647,8 +689,8 @@ module prec_tb;
 
     allowed = symbol != null && symbol.complete && symbol.complete_cycle < edge_index &&
               !pending && (!running || beats_left <= READY_BEATS);
-    finished_for_sure = symbol != null && symbol.complete &&
-                        (symbol.bursts > 0 || edge_index >= symbol.complete_cycle + FINISH_BOUND);
+    unread  = allowed && symbol.bursts == 0;
+    finished_for_sure = allowed && (symbol.bursts > 0 || edge_index >= finish_latest(symbol));
 
     if (ifft_req_ready && !allowed) begin
       if (symbol == null || !symbol.complete) begin
@@ -659,9 +701,41 @@ module prec_tb;
         fail($sformatf("ifft_req_ready high with %0d beats of the running burst left", beats_left));
       end
     end
-    if (!ifft_req_ready && allowed && finished_for_sure) begin
-      fail($sformatf("ifft_req_ready low while symbol %0d is finished and the engine can take a request",
-                     symbol.index));
+    if (ifft_req_ready && unread && edge_index < finish_earliest(symbol)) begin
+      fail($sformatf("symbol %0d (L %0d) readable %0d edges after its last beat, expected at least %0d",
+                     symbol.index, symbol.layers, edge_index - symbol.complete_cycle,
+                     finish_earliest(symbol) - symbol.complete_cycle));
+    end
+    if (!ifft_req_ready && finished_for_sure) begin
+      if (symbol.bursts > 0) begin
+        fail($sformatf("ifft_req_ready low while symbol %0d is finished and the engine can take a request",
+                       symbol.index));
+      end else begin
+        fail($sformatf("symbol %0d (L %0d%0s) not readable %0d edges after its last beat, expected at most %0d",
+                       symbol.index, symbol.layers, symbol_quiet(symbol) ? ", quiet" : "",
+                       edge_index - symbol.complete_cycle, finish_latest(symbol) - symbol.complete_cycle));
+      end
+    end
+
+    // The finish edge is seen exactly when ready rises while nothing else
+    // holds it low
+    if (unread && !symbol.finish_seen) begin
+      if (ifft_req_ready) begin
+        symbol.finish_seen = 1;
+        if (watched_symbol == symbol) begin
+          latency = int'(edge_index - symbol.complete_cycle);
+          finish_low  = latency < finish_low ? latency : finish_low;
+          finish_high = latency > finish_high ? latency : finish_high;
+          finish_count++;
+          if (symbol_quiet(symbol)) begin
+            symbol.finish_exact = 1;
+            finish_exact_count++;
+          end
+        end
+      end
+      watched_symbol = symbol;
+    end else begin
+      watched_symbol = null;
     end
   endfunction
 
@@ -773,7 +847,7 @@ module prec_tb;
     // Symbol held back only by the halves
     if (beat_presented && presented_beat.sop && !input_open && presented_edge + 1 < half_free_edge &&
         edge_index == half_free_edge + FREE_TO_OPEN && !reset_window(edge_index) && symbols.size() > 0 &&
-        symbols[$].complete && symbols[$].complete_cycle + FINISH_BOUND <= half_free_edge) begin
+        symbols[$].complete && finish_latest(symbols[$]) <= half_free_edge) begin
       fail($sformatf("symbol waiting since cycle %0d not opened %0d cycles after a half was free at %0d",
                      presented_edge, FREE_TO_OPEN, half_free_edge));
     end
@@ -1781,9 +1855,138 @@ module prec_tb;
   // Wrapped symbols and read start bins (R1, R12, R8)
   // ==========================================================================
 
+  // A one-beat symbol is written while the fourth burst of the symbol before
+  // it reads antenna 2. That symbol starts on slice k and the bursts on slice
+  // k + 1, so slice k reads its buffer a cycle apart from the other seven, and
+  // at one offset of the last beat slice k alone meets a read. Moving every
+  // first bin and start bin by one slice must leave ifft_req_ready rising at
+  // the same edge (Interface Specification, section 4.3).
+  task automatic rotation_sweep(int scan_offsets[$]);
+    int     want_rotation[$];
+    int     want_offset[$];
+    int     base;
+    int     scan_rotation;
+    int     rotation;
+    int     next_rotation;
+    int     target;
+    int     picked;
+    int     first_request;
+    int     steps;
+    int     offset;
+    bit     scanned;
+    bit     last_step;
+    longint first_edge;
+    longint fourth_edge;
+    longint rise[int][8];
+    bit     seen[int][8];
+    int     met[$];
+    int     previous_offset;
+    int     previous_rotation;
+    longint previous_fourth;
+
+    wait_quiet(4);
+    base          = 8 * random_range(0, 510);
+    scan_rotation = random_range(0, 7);
+    foreach (scan_offsets[i]) begin
+      want_rotation.push_back(scan_rotation);
+      want_offset.push_back(scan_offsets[i]);
+    end
+    rotation = scan_rotation;
+    send_symbol(1, allowed_tpmi(1), base + rotation, 8, 16000);
+    first_request   = accept_cycles.size() + request_queue.size() + int'(request_presented);
+    sweep_anchor    = -1;
+    previous_offset = -1;
+    scanned         = 0;
+    last_step       = 0;
+    steps           = 0;
+
+    while (1) begin
+
+      // Offset of this step, and the first slice of the symbol it writes
+      picked = -1;
+      foreach (want_rotation[i]) begin
+        if (picked < 0 && want_rotation[i] == rotation) begin
+          picked = i;
+        end
+      end
+      target = scan_offsets[0];
+      if (picked >= 0) begin
+        target = want_offset[picked];
+        want_rotation.delete(picked);
+        want_offset.delete(picked);
+      end
+      next_rotation = (want_rotation.size() > 0) ? want_rotation[0] : rotation;
+
+      if (last_step) begin
+        sweep_end(base + rotation + 1, first_request, first_edge);
+      end else begin
+        sweep_step(2, base + rotation + 1, target, base + next_rotation, first_request, first_edge, offset,
+                   fourth_edge);
+        steps++;
+        if (picked >= 0 && offset != target) begin
+          want_rotation.push_back(rotation);
+          want_offset.push_back(target);
+        end
+      end
+
+      // Result of the step before
+      if (previous_offset >= 0) begin
+        rise[previous_offset][previous_rotation] = first_edge - previous_fourth;
+        seen[previous_offset][previous_rotation] = 1;
+      end
+      if (last_step) begin
+        break;
+      end
+
+      // Offsets where the scan met a read, for every other slice
+      if (!scanned && !(scan_rotation inside {want_rotation}) &&
+          !(picked >= 0 && rotation == scan_rotation && offset == target)) begin
+        scanned = 1;
+        foreach (scan_offsets[i]) begin
+          if (seen[scan_offsets[i]][scan_rotation] &&
+              rise[scan_offsets[i]][scan_rotation] > scan_offsets[i] + FINISH_BASE + 1 &&
+              rise[scan_offsets[i]][scan_rotation] > BURST_BEATS) begin
+            met.push_back(scan_offsets[i]);
+          end
+        end
+        for (int r = 1; r < 8; r++) begin
+          foreach (met[i]) begin
+            want_rotation.push_back((scan_rotation + r) % 8);
+            want_offset.push_back(met[i]);
+          end
+        end
+      end
+
+      previous_offset   = offset;
+      previous_rotation = rotation;
+      previous_fourth   = fourth_edge;
+      rotation          = next_rotation;
+      last_step         = (scanned && want_rotation.size() == 0) || steps == 48;
+    end
+
+    if (met.size() == 0) begin
+      fail("bench: no offset of the rotation sweep met a read");
+    end
+    if (want_rotation.size() > 0) begin
+      fail($sformatf("bench: rotation sweep left %0d offsets unreached after %0d steps", want_rotation.size(), steps));
+    end
+    foreach (met[i]) begin
+      for (int r = 0; r < 8; r++) begin
+        if (!seen[met[i]][r]) begin
+          fail($sformatf("bench: rotation sweep reached offset %0d without slice %0d", met[i], r));
+        end else if (rise[met[i]][r] != rise[met[i]][scan_rotation]) begin
+          fail($sformatf("last beat %0d edges after a fourth burst: readable at +%0d from slice %0d, +%0d from slice %0d",
+                         met[i], rise[met[i]][scan_rotation], scan_rotation, rise[met[i]][r], r));
+        end
+      end
+    end
+    $display("rotation sweep: %0d steps, reads met at %0d offsets", steps, met.size());
+  endtask
+
   task automatic test_wrap();
     int starts[4];
     int read_starts[$];
+    int sweep_offsets[$];
     int layers;
     int bin_count;
 
@@ -1801,6 +2004,10 @@ module prec_tb;
         send_request((a + i) % 4, read_starts.size() > 0 ? read_starts.pop_front() : random_range(4089, 4095));
       end
     end
+
+    // Every slice timed against the others
+    sweep_offsets = '{486, 487, 488, 489};
+    rotation_sweep(sweep_offsets);
     final_checks();
   endtask
 
@@ -1856,7 +2063,28 @@ module prec_tb;
     foreach (sequence_layers[i]) begin
       send_and_request(sequence_layers[i], random_range(0, 4095), random_bins(4, 512));
     end
+
+    // Quiet symbols, timed exactly. A three-layer 4-bin symbol ends in the
+    // slice of its fourth bin two cycles after the slice of its third, so
+    // every slice is the last to finish once.
+    send_quiet(1, random_range(0, 4095), 12);
+    send_quiet(2, random_range(0, 4095), 8);
+    send_quiet(4, random_range(0, 4095), 4);
+    for (int last = 0; last < 8; last++) begin
+      send_quiet(3, 8 * random_range(0, 511) + (last + 5) % 8, 4);
+    end
     final_checks();
+  endtask
+
+  task automatic send_quiet(int layers, int start_bin, int bin_count);
+    int index;
+    wait_quiet(QUIET_INPUT + QUIET_READS);
+    index = symbol_index;
+    send_and_request(layers, start_bin, bin_count);
+    wait_quiet(4);
+    if (!(symbol_by_index.exists(index) && symbol_by_index[index].finish_exact)) begin
+      fail($sformatf("bench: quiet symbol %0d was not timed", index));
+    end
   endtask
 
   // ==========================================================================
@@ -1958,11 +2186,148 @@ module prec_tb;
     end
   endtask
 
+  // One step of the read sweeps. The symbol written last is read by four
+  // bursts, the fourth on the given antenna, and a one-beat symbol follows
+  // whose last beat is accepted target edges after that burst's request.
+  // While the input is idle, in_ready toggles in step with the last half
+  // release, so the second burst is held back an edge when the beat would
+  // otherwise land an edge late.
+  task automatic sweep_step(int antenna, int read_start, int target, int start_bin, inout int first_request,
+                            output longint first_edge, output int offset, output longint fourth_edge);
+    int delay;
+    int index;
+
+    send_request((antenna + 1) % 4, read_start);
+    wait_accepted(first_request + 1);
+    first_edge = accept_cycles[first_request];
+    delay      = 0;
+    if (sweep_anchor >= 0) begin
+      delay = int'((sweep_anchor + sweep_parity - first_edge - 3 * BURST_BEATS - target) & 1);
+    end
+    send_request((antenna + 2) % 4, read_start, first_edge + BURST_BEATS - 1 + delay);
+    send_request((antenna + 3) % 4, read_start);
+    send_request(antenna, read_start);
+
+    wait_accepted(first_request + 4);
+    fourth_edge = accept_cycles[first_request + 3];
+    index       = symbol_index;
+    while (cycle < fourth_edge + target - 2) begin
+      @(posedge core_clk);
+    end
+    send_symbol(1, allowed_tpmi(1), start_bin, 8, 16000);
+    while (!(symbol_by_index.exists(index) && symbol_by_index[index].complete)) begin
+      @(posedge core_clk);
+    end
+    offset = int'(symbol_by_index[index].complete_cycle - fourth_edge);
+    if (sweep_anchor >= 0) begin
+      sweep_parity = int'((symbol_by_index[index].complete_cycle - sweep_anchor) & 1);
+    end
+    sweep_anchor   = fourth_edge;
+    first_request += 4;
+  endtask
+
+  // The last symbol of a sweep is read in full
+  task automatic sweep_end(int read_start, inout int first_request, output longint first_edge);
+    request_symbol(read_start);
+    wait_accepted(first_request + 1);
+    first_edge = accept_cycles[first_request];
+    wait_quiet(4);
+  endtask
+
+  // A one-beat symbol is written while the fourth burst of the symbol before
+  // it reads antenna 2, and again with that burst on antenna 3, with its last
+  // beat at the same offset. ifft_req_ready must rise at the same edge for
+  // both (Interface Specification, section 4.3).
+  task automatic antenna_sweep(int offsets[$]);
+    int     start_bin;
+    int     read_start;
+    int     first_request;
+    int     antenna;
+    int     target;
+    int     next_offset;
+    int     tries;
+    int     offset;
+    longint first_edge;
+    longint fourth_edge;
+    longint rise[int][4];
+    bit     seen[int][4];
+    int     previous_offset;
+    int     previous_antenna;
+    longint previous_fourth;
+    int     compared;
+    bit     met_read;
+
+    wait_quiet(4);
+    start_bin  = random_range(0, 4095);
+    read_start = random_range(0, 4095);
+    send_symbol(1, allowed_tpmi(1), start_bin, 8, 16000);
+    first_request   = accept_cycles.size() + request_queue.size() + int'(request_presented);
+    sweep_anchor    = -1;
+    previous_offset = -1;
+    antenna         = 2;
+    target          = offsets[0];
+    next_offset     = 1;
+    tries           = 0;
+
+    while (1) begin
+      if (antenna < 0) begin
+        sweep_end(read_start, first_request, first_edge);
+      end else begin
+        sweep_step(antenna, read_start, target, start_bin, first_request, first_edge, offset, fourth_edge);
+      end
+      if (previous_offset >= 0) begin
+        rise[previous_offset][previous_antenna] = first_edge - previous_fourth;
+        seen[previous_offset][previous_antenna] = 1;
+      end
+      if (antenna < 0) begin
+        break;
+      end
+      previous_offset  = offset;
+      previous_antenna = antenna;
+      previous_fourth  = fourth_edge;
+
+      // Antenna 3 at the offset that antenna 2 reached, tried again if missed
+      if (antenna == 2) begin
+        antenna = 3;
+        target  = offset;
+        tries   = 0;
+      end else if (offset != target && tries < 2) begin
+        tries++;
+      end else if (next_offset < offsets.size()) begin
+        antenna = 2;
+        target  = offsets[next_offset];
+        next_offset++;
+      end else begin
+        antenna = -1;
+      end
+    end
+
+    compared = 0;
+    met_read = 0;
+    foreach (rise[o]) begin
+      if (seen[o][2] && seen[o][3]) begin
+        compared++;
+        if (rise[o][2] != rise[o][3]) begin
+          fail($sformatf("last beat %0d edges after a fourth burst: readable at +%0d on antenna 2, +%0d on antenna 3",
+                         o, rise[o][2], rise[o][3]));
+        end
+        if (rise[o][2] > o + FINISH_BASE + 1 && rise[o][2] > BURST_BEATS) begin
+          met_read = 1;
+        end
+      end
+    end
+    $display("antenna sweep: %0d offsets compared", compared);
+    if (!met_read) begin
+      fail("bench: no offset of the antenna sweep met a read");
+    end
+  endtask
+
   task automatic test_release();
     int     first;
     int     accepted_before;
     longint end_edge;
     int     antennas[$];
+    int     sweep_offsets[$];
 
     write_register(ADDR_PERM, 32'hB1);
     load_table(0, 256, 0);
@@ -2029,6 +2394,10 @@ module prec_tb;
 
     // Burst starts against the write queues
     burst_start_sweep();
+
+    // Last buffer writes against the reads of antennas 2 and 3
+    sweep_offsets = '{488, 489, 490, 491};
+    antenna_sweep(sweep_offsets);
     final_checks();
   endtask
 
@@ -2774,6 +3143,14 @@ module prec_tb;
     lanes_checked        = 0;
     latency_low          = 1000;
     latency_high         = 0;
+    last_beat_edge       = -1000;
+    last_burst_end       = -1000;
+    sweep_anchor         = -1;
+    sweep_parity         = 0;
+    finish_low           = 1000;
+    finish_high          = 0;
+    finish_count         = 0;
+    finish_exact_count   = 0;
     beats_accepted       = 0;
     requests_accepted    = 0;
     bursts_completed     = 0;
@@ -2894,6 +3271,10 @@ module prec_tb;
     if (latency_high > 0) begin
       $display("read latency %0d to %0d cycles from the accepting edge to the first beat", latency_low, latency_high);
       $display("FIGURE read_latency_cycles %0d", latency_high);
+    end
+    if (finish_count > 0) begin
+      $display("finish latency %0d to %0d cycles after the last beat, %0d symbols timed, %0d of them quiet",
+               finish_low, finish_high, finish_count, finish_exact_count);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
