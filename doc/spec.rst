@@ -920,6 +920,29 @@ slice input and output. That leaves 1,000 − 30 − 550 = 420 ps inside, for th
 wire between the pin and the pin register, its setup time and the difference
 between the slice's clock insertion delay and the mean arrival.
 
+The slice's minimum input delay is its hold budget. It is the shortest
+launch into a slice pin at FF, counted from the mean clock arrival of the
+slice's registers: the launching top register's clock arrival against those
+registers, plus its clock-to-output, plus the top's buffers and wire to the
+pin. Flat timing of both levels at FF (top-eco-3 with slice-signoff-4, in
+``runs/slice_boundary.rst``) gives +4.3 ps for the shortest, on ``disp_eos``
+of ``u_slice_1``. Only ``disp_`` pins come within 10 ps of the mean, and
+every other bus arrives 18 ps or more after it. The slice therefore keeps a minimum input delay of 0 ps. Hold repair
+inside the slice may not put a delay cell between a pin and its input buffer,
+where the cell would see the top's slew, so the wire from each input pin to
+its buffer is held and any repair at a port goes behind the buffer. The
+slice keeps at least 5 ps of hold margin inside, because flat hold has come
+out a few picoseconds worse than the slice alone.
+
+The slice's timing views give every pin's setup and hold check as a table
+over the input transition, from 10 to 480 ps. Every slice pin sees less than
+the 320 ps slew limit at the top, so the table spans all that the top can
+legally present, and the views' output delays are tabled over loads to
+184 fF. The clock pin takes 30 ps, the worst slew of the top's tree at SS
+(32.8 ps in top-eco-3). A model written at a single transition had given the
+setup of a ``tbl_data`` pin as 5 ps where 320 ps of input slew makes it
+79 ps.
+
 The per-slice buses (``disp_``, ``ret_``, ``ret_done`` and ``tbl_done``)
 have one repeater for every slice, placed within those 250 um. The broadcast
 buses (``desc_``, ``rd_`` and ``tbl_``) have one repeater for all eight
@@ -928,6 +951,27 @@ slices, and from a repeater near x = 420 um their farthest pins lie about
 share, which the pin registers next to the pins leave largely unused, and the
 flat timing of the top checks them. If they miss, the repeater is split into
 one copy for each row.
+
+The spine nets run on M4 and M6, and their repeater pitch is set by the
+slew limit of 320 ps at SS. The flow's global-route estimates read the slew
+of long nets up to 30% below extraction, so repair on those estimates aims
+25% under the limit, at 240 ps. The following table gives the longest wire
+that a repeater drives to that slew, from the kit's layer RC and the SS
+Liberty (``scripts/repeater_pitch.py``, 80 ps at the repeater's input).
+
+===================  ==========  ==========
+Repeater             M4          M6
+===================  ==========  ==========
+BUFx4                215 um      280 um
+BUFx6f               220 um      295 um
+BUFx12f              220 um      300 um
+===================  ==========  ==========
+
+The wire's own RC sets the pitch, so a repeater larger than BUFx4 gains
+little. A weaker driver does not reach it (an INVx2 behind 215 um of M6
+gave 389 ps in top-eco-3). Repair after every whole global route therefore
+resizes a spine net's driver first and adds a repeater only where the wire
+is longer than the pitch.
 
 Inside the slice the SRAM read path is the tightest. The derated 240 ps
 clock-to-output leaves 730 ps for the antenna and lane selects and the wire

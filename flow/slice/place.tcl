@@ -26,6 +26,15 @@ set_routing_layers -signal $::env(SLICE_PLACE_LAYERS)
 buffer_ports -inputs -buffer_cell $::env(SLICE_PLACE_PORT_BUFFER)
 buffer_ports -outputs -buffer_cell $::env(SLICE_PLACE_PORT_BUFFER)
 
+# Hold repair may not put a delay cell ahead of an input buffer, where it
+# would see the top's slew. The wire from each input pin to its buffer is
+# held as it is, and any hold repair at a port goes behind the buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne "core_clk"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

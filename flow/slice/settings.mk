@@ -101,6 +101,10 @@ export SLICE_CTS_SRAM_LEVELS  = 3
 export SLICE_CTS_WIRE_LAYER   = M5
 export SLICE_CTS_LAYERS       = M4-M6
 
+# Scan chains reordered by clock leaf once the tree stands, both chains
+# as one group
+export SLICE_CTS_SCAN_GROUPS  = 0,1
+
 # Margins in ps. Setup lost 28 ps from placement's wires to the global
 # route's on the calibration multipliers, so the tree stage leaves 30.
 export SLICE_CTS_SETUP_MARGIN = 30
@@ -161,6 +165,12 @@ export SLICE_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ============================================================================
 
 export SLICE_VIEWS_DIR ?= $(SLICE_DIR)/views
+
+# Input transitions (ps) over which the models' checks are tabled, to past
+# the worst slew at a slice pin in the top, and the slew of the top's tree
+# at the slice's clock pin
+export SLICE_VIEWS_SLEWS      = 10 40 80 160 320 480
+export SLICE_VIEWS_CLOCK_SLEW = 30
 SLICE_VIEWS_LIBS_SS = $(LIBS_SS)
 SLICE_VIEWS_LIBS_TT = $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(SRAM_LIB)
 SLICE_VIEWS_LIBS_FF = $(LIBS_FF)

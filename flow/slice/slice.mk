@@ -95,11 +95,16 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.stamp
 
 $(SLICE_DIR)/5_cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_SDC) flow/common/open.tcl flow/common/checks.tcl flow/slice/clock.tcl \
-	  flow/slice/reports.tcl flow/slice/cts.tcl $(call stage_settings,SLICE_PLACE_) \
+	  flow/slice/reports.tcl flow/common/scan_reorder.tcl flow/common/scan_reorder_stage.tcl flow/slice/cts.tcl \
+	  flow/slice/cts_repair.tcl $(call stage_settings,SLICE_PLACE_) \
 	  $(call stage_settings,SLICE_CTS_) $(call stage_settings,SLICE_HOLD_)
 
 $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.stamp
-	$(call run_logged,$(SLICE_LOGS)/5_cts.log,$(OPENROAD_RUN) flow/slice/cts.tcl)
+	$(call run_logged,$(SLICE_LOGS)/5_1_tree.log,$(OPENROAD_RUN) flow/slice/cts.tcl)
+	$(call run_logged,$(SLICE_LOGS)/5_2_scan.log,SCAN_REORDER_INPUT=$(SLICE_DIR)/5_1_tree.odb \
+	  SCAN_REORDER_OUTPUT=$(SLICE_DIR)/5_2_scan.odb SCAN_REORDER_GROUPS='$(SLICE_CTS_SCAN_GROUPS)' \
+	  SCAN_REORDER_CLOCKS=core_clk SCAN_REORDER_NO_END= $(OPENROAD_RUN) flow/common/scan_reorder_stage.tcl)
+	$(call run_logged,$(SLICE_LOGS)/5_3_repair.log,$(OPENROAD_RUN) flow/slice/cts_repair.tcl)
 
 # ============================================================================
 # Routing
@@ -152,16 +157,23 @@ SLICE_VIEWS := $(addprefix $(SLICE_VIEWS_DIR)/,prec_slice.lef prec_slice.v \
                  prec_slice_ss.lib prec_slice_tt.lib prec_slice_ff.lib)
 
 $(SLICE_VIEWS_DIR)/views.stamp: $(SLICE_DIR)/7_final.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_DIR)/7_final.spef $(SLICE_SDC) flow/slice/views.tcl \
+	@$(STAMP) $@ $< $(SLICE_DIR)/7_final.spef $(SLICE_SDC) flow/slice/views.tcl flow/py/merge_views.py \
 	  $(call stage_settings,SLICE_VIEWS_)
+
+# slice_merge CORNER: one table of the corner's models over the transitions
+slice_merge = $(PYTHON) flow/py/merge_views.py $(SLICE_VIEWS_DIR)/prec_slice_$(1).lib --models \
+  $(foreach slew,$(SLICE_VIEWS_SLEWS),$(slew)=$(SLICE_VIEWS_DIR)/transitions/prec_slice_$(1)_$(slew).lib)
 
 $(SLICE_VIEWS) &: $(SLICE_VIEWS_DIR)/views.stamp
 	$(call run_logged,$(SLICE_LOGS)/8_views_ss.log,SLICE_VIEW_CORNER=ss SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_SS)' \
 	  $(OPENROAD_RUN) flow/slice/views.tcl)
+	$(call run_logged,$(SLICE_LOGS)/8_merge_ss.log,$(call slice_merge,ss))
 	$(call run_logged,$(SLICE_LOGS)/8_views_tt.log,SLICE_VIEW_CORNER=tt SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_TT)' \
 	  $(OPENROAD_RUN) flow/slice/views.tcl)
+	$(call run_logged,$(SLICE_LOGS)/8_merge_tt.log,$(call slice_merge,tt))
 	$(call run_logged,$(SLICE_LOGS)/8_views_ff.log,SLICE_VIEW_CORNER=ff SLICE_VIEW_LIBS='$(SLICE_VIEWS_LIBS_FF)' \
 	  $(OPENROAD_RUN) flow/slice/views.tcl)
+	$(call run_logged,$(SLICE_LOGS)/8_merge_ff.log,$(call slice_merge,ff))
 
 # ============================================================================
 # Targets

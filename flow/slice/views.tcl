@@ -23,7 +23,17 @@ set ::clock_tree_built 1
 set ::prec_views 1
 read_constraints $::env(SLICE_SDC)
 
-write_timing_model -library_name prec_slice_$corner -cell_name prec_slice $views/prec_slice_$corner.lib
+# The model takes one setup and hold value a pin, at the session's input
+# transition. It is written once for each transition over the range that
+# the top presents, and merge_views.py puts the values into tables. The
+# clock pin takes the slew that the top's tree brings to it.
+file mkdir $views/transitions
+set_input_transition $::env(SLICE_VIEWS_CLOCK_SLEW) [get_ports core_clk]
+foreach slew $::env(SLICE_VIEWS_SLEWS) {
+  set_input_transition $slew [all_inputs -no_clocks]
+  write_timing_model -library_name prec_slice_$corner -cell_name prec_slice \
+    $views/transitions/prec_slice_${corner}_$slew.lib
+}
 
 # The abstract and the netlist do not depend on the corner
 if {$corner eq "ss"} {

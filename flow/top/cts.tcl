@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl    Top clock trees, slice balance and timing repair
+# cts.tcl    Top clock trees and slice balance
 # ----------------------------------------------------------------------------
 
 set build $::env(TOP_RUN_DIR)
@@ -198,50 +198,3 @@ balance_clock [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) {estimate_
 detailed_placement
 estimate_parasitics -placement
 write_db $build/5_1_clock.odb
-
-# ============================================================================
-# Propagated clocks and port budgets
-# ============================================================================
-
-# The SDC is read again with the trees in place, so that the port budgets
-# count from the registers' mean arrival
-read_constraints $::env(TOP_SDC)
-estimate_parasitics -placement
-report_clock_balance $insertion
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-# Both corners are loaded with the slice views of each, so setup is repaired
-# at SS and hold at SS and FF
-repair_design
-repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
-
-detailed_placement
-check_placement -verbose
-
-global_connect
-check_supplies $build/reports
-
-write_db $build/5_cts.odb
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-estimate_parasitics -placement
-set reports $build/reports
-
-report_clock_balance $insertion
-report_checks -corner ss -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/5_cts_setup.rpt
-report_checks -corner ff -path_delay min -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $reports/5_cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_drv.rpt
-report_cell_usage -verbose -file $reports/5_cts_cells.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area

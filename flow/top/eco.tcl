@@ -105,12 +105,18 @@ if {[llength $changed]} {
   # the global-route stage; only the nets without wires are routed again.
   set nets [destroy_wires $moved]
   global_route -end_incremental
-  set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
-  global_route \
-    -congestion_iterations 50 \
-    -resistance_aware \
-    -congestion_report_file $reports/7_2_eco_congestion.rpt
-  lower_long_nets $lifted
+  route_whole $reports/7_2_eco_congestion.rpt
+
+  # Slews on the whole route's wires, as at the global-route stage
+  for {set round 1} {$round <= 2} {incr round} {
+    set resized [repair_routed_slews $::env(TOP_GRT_SLEW_MARGIN)]
+    puts "eco: slew repair round $round, [llength $resized] cells new or resized"
+    if {![llength $resized]} {
+      break
+    }
+    destroy_wires [legalise_only $resized]
+    route_whole $reports/7_2_eco_congestion_round$round.rpt
+  }
 } else {
   global_route -end_incremental
 }

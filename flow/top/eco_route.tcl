@@ -22,17 +22,19 @@ set block [ord::get_db_block]
 
 # The incremental route on a routed database can stop on a pin that it has
 # no access point for (DRT-1231), on a net that the ECO did not touch. The
-# stage is then run again with TOP_ECO_REROUTE = all, which routes every net
-# again from its guides.
+# stage is then run again with TOP_ECO_REROUTE = all, which routes every
+# signal net again from its guides. The clock nets keep their wires: routed
+# again, they moved the reduced outline's port registers from 44.3 to
+# 54.4 ps off the mean (top-signoff-2).
 if {[info exists ::env(TOP_ECO_REROUTE)] && $::env(TOP_ECO_REROUTE) eq "all"} {
   set count 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  puts "eco: wires of all $count routed nets destroyed"
+  puts "eco: wires of all $count routed signal nets destroyed"
 }
 
 set open 0

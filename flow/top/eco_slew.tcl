@@ -57,11 +57,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The round edits only with TOP_ECO_SLEW_ROUND = 1. In top-eco-4 (base) it
-# cut the slew misses from ten to three, but a halfway buffer on a net with
-# three loads, the descriptor bus into u_slice_4, cost 170 ps of setup
-# (+28.7 to -141.4 ps). It stays off until it buffers only two-pin nets;
-# the stage then only renames, writes and extracts.
+# The round edits only with TOP_ECO_SLEW_ROUND = 1; otherwise the stage only
+# renames, writes and extracts
 if {!$::env(TOP_ECO_SLEW_ROUND)} {
   set pins {}
 }
@@ -107,6 +104,13 @@ dict for {net_name entries} $nets {
     } else {
       lappend loads [list $x $y]
     }
+  }
+
+  # A halfway buffer ahead of several loads adds its delay to every branch
+  # (top-eco-4), so only nets with one load are split
+  if {[llength $loads] != 1 || [llength [$db_net getBTerms]]} {
+    puts "slew round: $net_name left as it is, [llength $loads] loads"
+    continue
   }
   set far {}
   set reach -1

@@ -80,12 +80,21 @@ global_route -end_incremental
 # The incremental route put some repaired spine nets on M2 for up to 370 um
 # (500 ps of wire into u_slice_4), so the whole design is routed again as the
 # first time
-set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
-global_route \
-  -congestion_iterations 50 \
-  -resistance_aware \
-  -congestion_report_file $reports/6_1_congestion_repair.rpt
-lower_long_nets $lifted
+route_whole $reports/6_1_congestion_repair.rpt
+
+# The whole route gives other wires to nets that repair had timed, and weak
+# drivers of spine nets came out of it over the slew limit (top-eco-3).
+# Slews are repaired on its wires and the design routed again, until a
+# round changes nothing.
+for {set round 1} {$round <= 2} {incr round} {
+  set changed [repair_routed_slews $::env(TOP_GRT_SLEW_MARGIN)]
+  puts "slew repair round $round: [llength $changed] cells new or resized"
+  if {![llength $changed]} {
+    break
+  }
+  detailed_placement
+  route_whole $reports/6_1_congestion_round$round.rpt
+}
 
 check_placement -verbose
 global_connect

@@ -50,3 +50,33 @@ proc lower_long_nets {nets} {
     $net setSigType SIGNAL
   }
 }
+
+# A whole route with the long nets lifted
+proc route_whole {congestion_report} {
+  set lifted [lift_long_nets $::env(TOP_GRT_LONG_NET_SPAN)]
+  global_route \
+    -congestion_iterations 50 \
+    -resistance_aware \
+    -congestion_report_file $congestion_report
+  lower_long_nets $lifted
+}
+
+# Slew and load repair on a whole route's wires. repair_design resizes each
+# driver before it adds buffers. Returns the cells that are new or resized.
+proc repair_routed_slews {margin} {
+  estimate_parasitics -global_routing
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}

@@ -135,6 +135,9 @@ export TOP_CTS_SLICE_BUFFER  = BUFx12f_ASAP7_75t_L
 export TOP_CTS_PAD_BUFFER    = BUFx4_ASAP7_75t_L
 export TOP_CTS_WIRE_LAYER    = M5
 export TOP_CTS_LAYERS        = M4-M7
+# Scan chains reordered by clock leaf once the trees stand, one group a
+# clock domain
+export TOP_CTS_SCAN_GROUPS   = 16,17,18 19
 export TOP_CTS_SETUP_MARGIN  = 0
 export TOP_CTS_HOLD_MARGIN   = 10
 
@@ -151,9 +154,9 @@ export TOP_GRT_LONG_NET_SPAN = 100
 
 # Repair margins on global-route parasitics: setup and hold in ps, slew and
 # load in percent of their limits
-export TOP_GRT_SETUP_MARGIN  = 30
+export TOP_GRT_SETUP_MARGIN  = 40
 export TOP_GRT_HOLD_MARGIN   = 10
-export TOP_GRT_SLEW_MARGIN   = 20
+export TOP_GRT_SLEW_MARGIN   = 25
 
 export TOP_DRT_END_ITERATION = 64
 
@@ -175,12 +178,13 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # slack may take (ps). SLVT is allowed here for swaps that keep the layout.
 # In top-signoff-1, margins of 10 and 5 ps left setup at -20.7 ps (reduced)
 # and hold at -1.4 ps (base) once the ECO's nets were routed.
-export TOP_ECO_SETUP_MARGIN    = 20
-export TOP_ECO_HOLD_MARGIN     = 10
+export TOP_ECO_SETUP_MARGIN    = 30
+export TOP_ECO_HOLD_MARGIN     = 15
 export TOP_ECO_SLEW_MARGIN     = 10
-# The post-route slew round brings its nets this far (percent) under the limit
-# The post-route slew round (eco_slew.tcl) is off: see there
-export TOP_ECO_SLEW_ROUND        = 0
+# The post-route slew round brings its nets this far (percent) under the
+# limit. It buffers only nets with one load: in top-eco-4 a halfway buffer
+# ahead of three loads cost 170 ps of setup.
+export TOP_ECO_SLEW_ROUND        = 1
 export TOP_ECO_SLEW_ROUND_MARGIN = 3
 export TOP_ECO_SLEW_BUFFER       = BUFx4_ASAP7_75t_L
 export TOP_ECO_SLEW_LAYERS       = M4-M7

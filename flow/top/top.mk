@@ -124,10 +124,17 @@ $(TOP_RUN_DIR)/reports/4_place.png: $(TOP_RUN_DIR)/4_place.odb flow/py/top_measu
 # ============================================================================
 
 $(TOP_RUN_DIR)/5_cts.stamp: $(TOP_RUN_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/cts.tcl $(call stage_settings,TOP_CTS_)
+	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/common/scan_reorder.tcl \
+	  flow/common/scan_reorder_stage.tcl flow/top/cts.tcl flow/top/cts_repair.tcl \
+	  $(call stage_settings,TOP_CTS_) $(call stage_settings,TOP_SCAN_)
 
 $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
-	$(call run_logged,$(TOP_LOGS)/5_cts.log,$(OPENROAD_RUN) flow/top/cts.tcl)
+	$(call run_logged,$(TOP_LOGS)/5_1_clock.log,$(OPENROAD_RUN) flow/top/cts.tcl)
+	$(call run_logged,$(TOP_LOGS)/5_2_scan.log,SCAN_REORDER_INPUT=$(TOP_RUN_DIR)/5_1_clock.odb \
+	  SCAN_REORDER_OUTPUT=$(TOP_RUN_DIR)/5_2_scan.odb SCAN_REORDER_GROUPS='$(TOP_CTS_SCAN_GROUPS)' \
+	  SCAN_REORDER_CLOCKS='core_clk fabric_clk' SCAN_REORDER_NO_END='$(TOP_SCAN_NO_END)' \
+	  $(OPENROAD_RUN) flow/common/scan_reorder_stage.tcl)
+	$(call run_logged,$(TOP_LOGS)/5_3_repair.log,$(OPENROAD_RUN) flow/top/cts_repair.tcl)
 
 # ============================================================================
 # Routing
@@ -188,8 +195,12 @@ $(TOP_RUN_DIR)/7_4_slew.stamp: $(TOP_RUN_DIR)/7_3_eco.odb FORCE
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
 	  $(call stage_settings,TOP_ECO_)
 
+# A round whose detailed route stops on a pin without access point
+# (DRT-1231) is dropped, and the stage writes the routed database unchanged
 $(TOP_FINAL_FILES) &: $(TOP_RUN_DIR)/7_4_slew.stamp
-	$(call run_logged,$(TOP_LOGS)/7_4_slew.log,$(OPENROAD_RUN) flow/top/eco_slew.tcl)
+	$(call run_logged,$(TOP_LOGS)/7_4_slew.log,{ $(OPENROAD_RUN) flow/top/eco_slew.tcl || \
+	  { grep -q DRT-1231 $(TOP_LOGS)/7_4_slew.log && \
+	    TOP_ECO_SLEW_ROUND=0 $(OPENROAD_RUN) flow/top/eco_slew.tcl; }; })
 
 $(TOP_RUN_DIR)/7_gds.stamp: $(TOP_RUN_DIR)/7_final.def FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS_DIR)/prec_slice.lef $(TOP_GDS_SLICE) flow/py/top_gds.py
