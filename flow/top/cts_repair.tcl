@@ -36,7 +36,9 @@ report_clock_balance $insertion
 # at SS and hold at SS and FF
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
+unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN)
+set_dont_use $::env(TOP_HOLD_CELLS)
 
 detailed_placement
 check_placement -verbose

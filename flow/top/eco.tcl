@@ -77,7 +77,9 @@ if {[misses]} {
   if {[misses]} {
     repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
     repair_timing -setup -skip_buffer_removal -skip_pin_swap -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+    unset_dont_use $::env(TOP_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+    set_dont_use $::env(TOP_HOLD_CELLS)
   }
   # Hold buffers can share a port's net with its gates
   buffer_bare_ports $::env(TOP_ECO_PORT_BUFFER) $::env(TOP_ECO_PORT_CLOCKS)

@@ -73,7 +73,9 @@ report_clock_balance $insertion
 # repair here keeps margins on both
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN)
+unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN)
+set_dont_use $::env(TOP_HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
 

@@ -139,6 +139,11 @@ export TOP_CTS_LAYERS        = M4-M7
 # clock domain
 export TOP_CTS_SCAN_GROUPS   = 16,17,18 19
 export TOP_CTS_SETUP_MARGIN  = 0
+
+# Delay cells for hold repair only, as in the slice. With BUFx2 alone the
+# input ports' hold took about 3,000 buffers (top-eco-3), 256 chains of them
+# on in_data.
+export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TOP_CTS_HOLD_MARGIN   = 10
 
 # ============================================================================

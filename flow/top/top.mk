@@ -126,7 +126,7 @@ $(TOP_RUN_DIR)/reports/4_place.png: $(TOP_RUN_DIR)/4_place.odb flow/py/top_measu
 $(TOP_RUN_DIR)/5_cts.stamp: $(TOP_RUN_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/common/scan_reorder.tcl \
 	  flow/common/scan_reorder_stage.tcl flow/top/cts.tcl flow/top/cts_repair.tcl \
-	  $(call stage_settings,TOP_CTS_) $(call stage_settings,TOP_SCAN_)
+	  $(call stage_settings,TOP_CTS_) $(call stage_settings,TOP_SCAN_) $(call stage_settings,TOP_HOLD_)
 
 $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
 	$(call run_logged,$(TOP_LOGS)/5_1_clock.log,$(OPENROAD_RUN) flow/top/cts.tcl)
@@ -142,7 +142,7 @@ $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
 
 $(TOP_RUN_DIR)/6_1_global_route.stamp: $(TOP_RUN_DIR)/5_cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/long_nets.tcl flow/top/global_route.tcl \
-	  $(call stage_settings,TOP_GRT_)
+	  $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_HOLD_)
 
 $(TOP_RUN_DIR)/6_1_global_route.odb: $(TOP_RUN_DIR)/6_1_global_route.stamp
 	$(call run_logged,$(TOP_LOGS)/6_1_global_route.log,$(OPENROAD_RUN) flow/top/global_route.tcl)
@@ -177,7 +177,7 @@ $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_1_finish.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
 	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/ports.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
-	  $(call stage_settings,TOP_ECO_)
+	  $(call stage_settings,TOP_ECO_) $(call stage_settings,TOP_HOLD_)
 
 # A routing run that stops on a pin without access point (DRT-1231) is
 # followed by one that routes every net again from its guides
