@@ -388,11 +388,6 @@ cycles, because a dispatch FIFO holds at most seven entries ahead of the last
 one, which leave one every two cycles for L = 1, and reads hold a buffer for
 at most three cycles in a row.
 
-A read delays only the writes of the antenna that it reads. Each slice writes
-the two antennas of a pair (0 and 1, 2 and 3) in the same cycle, so W does
-not change when the antennas of the running bursts are exchanged within a
-pair.
-
 W is exactly 0 for a quiet symbol, which meets all of the following
 conditions:
 
@@ -400,6 +395,13 @@ conditions:
 * L is 2 to 4, or L is 1 and the symbol has at most two beats,
 * every burst accepted before F had its last beat taken more than 16 edges
   before E.
+
+A read delays only the writes of the antenna that it reads. Each slice writes
+the two antennas of a pair (0 and 1, 2 and 3) in the same cycle, so W does
+not change when the antennas of the running bursts are exchanged within a
+pair. All slices have the same pipeline, so W also does not change when the
+first bins of all symbols and the start bins of all requests are moved by
+the same number of bins.
 
 5 Register Port
 ===============

@@ -34,12 +34,13 @@ and each has a watchdog.
        subsets 1 to 3, disallowed TPMIs, a non-identity permutation and
        non-unity weights
    * - ``test=wrap``
-     - R1, R8 and R12
+     - R1, R8 and R12, and the rotation sweep (section 1.1)
    * - ``test=dispatch``
-     - R2, R4, R5 and R10
+     - R2, R4, R5 and R10, and eleven quiet symbols (section 1.1)
    * - ``test=release``
-     - R3, an antenna requested twice, a request with no finished symbol, and
-       write-queue flushes landing on three reads in a row in every slice
+     - R3, an antenna requested twice, a request with no finished symbol,
+       write-queue flushes landing on three reads in a row in every slice,
+       and the antenna sweep (section 1.1)
    * - ``test=tables``
      - calibration rows, ``PERM`` and ``CTRL`` written during traffic (R16)
    * - ``test=registers``
@@ -55,6 +56,83 @@ and each has a watchdog.
        traffic (seeds 1 and 2)
    * - ``test=vectors``
      - the reference model's three vector cases
+
+1.1 Finish Latency
+------------------
+
+The finish latency of the Interface Specification, section 4.3, is checked
+at every core edge at which the oldest symbol is complete, no request waits
+and no running burst holds ``ifft_req_ready`` low. For a symbol of L layers
+whose last beat was accepted at edge E, ``ifft_req_ready`` must be low before
+E + 24 + L and high from E + 41 + L on, and for a quiet symbol high from
+E + 24 + L on. The symbols that the ports show are often few, because the
+engine usually waits for a running burst, so three sequences place symbols
+where their finish can be seen. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Sequence
+     - Run
+     - Content and check
+   * - quiet symbols
+     - ``test=dispatch``
+     - one symbol each of one, two and four layers, and a three-layer 4-bin
+       symbol ending in each slice, each timed exactly
+   * - antenna sweep
+     - ``test=release``
+     - a one-beat symbol whose last buffer writes meet the reads near the end
+       of the fourth burst of the symbol before it, at four offsets of its
+       last beat, with that burst on antenna 2 and then on antenna 3. The
+       ready must rise at the same edge for both.
+   * - rotation sweep
+     - ``test=wrap``
+     - the same with antenna 2, the symbol read starting on slice k and the
+       bursts on slice k + 1, so that slice k alone meets a read at one
+       offset, repeated for every k. The ready must rise at the same edge for
+       all eight slices.
+
+Each sweep fails when none of its offsets met a read, and each quiet symbol
+fails when it was not timed exactly, so that neither check can pass without
+having run. Each run prints the range of finish latencies that it saw
+exactly. In the bench runs of mutants-3 the ports showed 96 finishes
+exactly, 35 of them of quiet symbols, from 25 to 34 cycles after the last
+beat.
+
+The fixed part of 24 + L cycles and the quiet conditions were set from a
+measurement, and the bound of 17 cycles on W from the FIFO depth and the
+read pattern. A copy of the testbench that read the internal finish flags
+ran the twelve runs and 450 further random symbols. W reached 13 cycles for
+L = 1, 2 for L = 4 and 1 for L = 2 and 3, and it was 0 for each of the 107
+quiet symbols. That copy is not kept, because the testbench may not reach
+inside the design.
+
+Each check was seen to fail on a copy of the RTL with a planted fault, kept
+outside the repository. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Planted fault
+     - Run
+     - First failure
+   * - every slice reports done without waiting for its buffer writes
+     - ``test=dispatch``
+     - symbol 0 (L 1) readable 20 edges after its last beat, expected at
+       least 25
+   * - one more register on the done returns at the top
+     - ``test=dispatch``
+     - symbol 12 (L 4, quiet) not readable 28 edges after its last beat,
+       expected at most 28
+   * - done in every slice reads antenna 3's counter for antenna 2
+     - ``test=release``
+     - last beat 488 edges after a fourth burst: readable at +513 on antenna
+       2, +514 on antenna 3
+
+The rotation sweep was seen to fail on mutant 96 of the top in mutants-3
+(section 3).
 
 2 Coverage
 ==========
@@ -90,7 +168,10 @@ The last two columns count every point, before the exclusions listed below.
      - 99.4% (525 of 528)
 
 The command does not count the four points in the constant functions of
-``prec_slice_compress``, which run only during elaboration.
+``prec_slice_compress``, which run only during elaboration. The check ran
+again on commit ed2013f as part of mutants-3 and gave 100% of 348 lines and
+135 branches for prec_slice and 100% of 1,053 lines and 530 branches for
+prec_top, after the exclusions.
 
 An exclusion stands in ``[[coverage.exclude]]`` of the configuration with
 its reason, and it matches points by module and line text. An exclusion
@@ -130,32 +211,47 @@ ports in simulation.
      - ``access_index`` never holds 11 to 15, because the fabric side
        launches only the mapped word indices 0 to 10.
 
+The exclusion in ``prec_slice_input`` rests on the argument alone, and no
+assertion checks in simulation that the second descriptor entry never fills.
+The testbench may not reach inside the design, and the sign-off design check
+fails on a ``bind`` of such an assertion into ``prec_slice_input`` (``bench/inside``).
+An assertion in the queue module itself would change the frozen RTL.
+
 3 Mutants
 =========
 
 The sign-off command draws mutants in the RTL and reruns the bench on each.
-Its results for the commit that added the write-queue sweep are given in the
-following table.
+Its results before and after the finish-latency checks of section 1.1 are
+given in the following table. The bars are 26 of 30 over all modules and 14
+of 20 in control logic, and a mutant that a proof shows to change no output
+is replaced and not counted.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
+     - Run
      - All drawn
      - Control logic
-     - Bar
    * - prec_slice
+     - before, commit 6ed033c
      - 27 of 30
-     - 14 of 20
-     - 26 of 30, 14 of 20
-   * - prec_top
+     - 15 of 20
+   * - prec_slice
+     - mutants-3
      - 28 of 30
      - 15 of 20
-     - 26 of 30, 14 of 20
+   * - prec_top
+     - top-signoff-2
+     - 28 of 30
+     - 15 of 20
+   * - prec_top
+     - mutants-3
+     - 28 of 30
+     - 16 of 20
 
-The slice meets its control bar with no margin. The survivors that remain
-were each read in the RTL, and none is shown at the ports by any sequence the
-bench could find. They are listed below with the reason.
+The finish-latency checks caught slice 6 and top 96. The survivors that
+remain were each read in the RTL. They are listed below with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +262,10 @@ bench could find. They are listed below with the reason.
    * - top 17
      - The release counter's reload of 514 is even, so a flipped bit 7
        reaches zero on the same edge. Equivalent.
-   * - top 93, slice 98
+   * - top 94, slice 98
      - Extra tail loads of the done queue happen only while the tail holds
        nothing live. Equivalent.
-   * - top 99, 101
+   * - top 101, 103
      - A clock gate not forced on during reset leaves a register that is
        loaded again before every use (the row register and a layer hold
        register). Equivalent at the ports.
@@ -179,17 +275,32 @@ bench could find. They are listed below with the reason.
    * - slice 9
      - Differs only at a write-queue count of three, which the RTL asserts
        never happens. Unreachable.
-   * - slice 94, 108, top 98
+   * - slice 94, 108, top 99
      - Need a second entry in the slice's descriptor queue. A new symbol
        needs a free half, and by then the start entry of the symbol before it
        has left every dispatch FIFO, so the second entry is never used.
-       Unreachable.
-   * - top 26, 95, slice 6, 91, 102, 106
-     - Change when a slice reports done by one to three cycles, which moves
-       ``ifft_req_ready`` by as much. The first read follows done by at least
-       nine cycles, so no stale data can reach the output, and the
-       specification gives no cycle-exact finish time to test against.
-       Timing only.
+       Unreachable, by the argument of section 2 alone.
+   * - slice 91
+     - Antenna 2's buffer is also read whenever a burst of another antenna
+       fetches a word. Its write queue then waits in exactly the cycles in
+       which the queue of the antenna being read waits, and both take the
+       same flushes, so antenna 2 is never written later than that antenna
+       and done does not move. The extra read data is not selected.
+       Equivalent at the ports.
+   * - top 26
+     - Slice 3's done stops waiting for antenna 0. A slice writes antennas 0
+       and 1 a cycle before antennas 2 and 3, and a read delays a write by
+       more than one cycle only at a burst start. ``ifft_req_ready`` is low
+       for 511 edges after every accepted request, so a finish that the
+       ports can show meets only the reads near the end of a burst, one in
+       four cycles. Antenna 0 is then never written after antennas 2 and 3,
+       and the finish edge does not move. Equivalent at the ports.
+   * - slice 102
+     - A lost reset of antenna 2's done counter. The mutant runs start that
+       counter at 0, its reset value, and it leaves 0 only if a core reset
+       falls in the one cycle between that antenna's last write and done,
+       which no run aims at. From any other start value it acts as slice 6,
+       which the sweeps catch. Not caught.
 
 The unreachable second descriptor entry means that the two-entry queue of the
 plan (design review R5) is larger than the design needs. It is kept, because

@@ -180,6 +180,15 @@ tree. Area is the standard-cell area without macros.
      -
      -
      -
+   * - mutants-3
+     - mutants on RTL, both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 2 Records
 =========
