@@ -110,4 +110,6 @@ written argument (Verification, section 2).
 
 Measured side by side on this machine, the twelve bench runs take 20.7 s of
 CPU time together against 18.7 s before, and the mutant and gate-level checks
-grow with them. The gate-level runs were not repeated with the new testbench.
+grow with them. The slice's gate-level check passed with the new testbench
+on the netlists of slice-signoff-4 (24 of 24, 482 s at ``-j 3``). The top's
+gate-level check was not run with it.
