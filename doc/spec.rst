@@ -1071,3 +1071,8 @@ on an assertion guarded only by the slice's registered reset. The flag feeds
 only assertions; the netlist's function is unchanged. The top's netlist
 changed through synthesis settings alone (no ROM read-port registers, and
 no merged registers without a reset), for the rtl check of top-signoff-1.
+
+A second assertion-only change adds to ``prec_slice_input`` a check that the
+second descriptor-queue entry never fills. The coverage exclusion of that
+entry rested on an argument alone, and the testbench may not reach inside the
+design to check it. The netlist is unchanged.

@@ -211,11 +211,14 @@ ports in simulation.
      - ``access_index`` never holds 11 to 15, because the fabric side
        launches only the mapped word indices 0 to 10.
 
-The exclusion in ``prec_slice_input`` rests on the argument alone, and no
-assertion checks in simulation that the second descriptor entry never fills.
-The testbench may not reach inside the design, and the sign-off design check
-fails on a ``bind`` of such an assertion into ``prec_slice_input`` (``bench/inside``).
-An assertion in the queue module itself would change the frozen RTL.
+The exclusion in ``prec_slice_input`` rests on a check as well as on the
+argument. An assertion in the queue module states that the queue count never
+reaches 2, and it is active in every run at both levels, since the slice runs
+inside the top's testbench. The testbench itself may not reach inside the
+design (the sign-off design check fails a ``bind`` into ``prec_slice_input``
+as ``bench/inside``), so the assertion sits in the RTL, as an assertion-only
+change after freeze (specification, section 13). Planted as ``queue_count !=
+2'd1``, it failed the bench runs ``test=vectors`` and ``test=reset_random``.
 
 3 Mutants
 =========

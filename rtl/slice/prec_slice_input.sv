@@ -169,6 +169,8 @@ module prec_slice_input #(
     if (rst_n && reset_seen) begin
       assert (!(queue_push && queue_count == 2'd2 && !queue_pop));
       assert (!(queue_pop && queue_count == 2'd0));
+      // The second entry never fills (coverage exclusion)
+      assert (queue_count != 2'd2);
     end
   end
 
