@@ -154,6 +154,13 @@ export TOP_CTS_HOLD_MARGIN   = 10
 # kept back, the resistance-aware router could not clear the spine.
 export TOP_GRT_M2_ADJUSTMENT = 0.4
 export TOP_GRT_ADJUSTMENT    = 0.15
+
+# The reduced outline's spine lost its first global route to overflow on M4
+# and M6 (4,203, signoff-full-1), where the lifted long nets run; it keeps
+# back less of those tracks
+ifeq ($(TOP_REVISION),reduced)
+export TOP_GRT_ADJUSTMENT    = 0.10
+endif
 # Signal nets whose pins span more than this (um) take the clock layers
 export TOP_GRT_LONG_NET_SPAN = 100
 
