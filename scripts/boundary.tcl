@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# boundary.tcl    Slack at the slice pins, on views or flat
+# ----------------------------------------------------------------------------
+
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+if {$::env(BOUNDARY_MODE) eq "flat"} {
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design prec_top
+
+proc read_parasitics {spef args} {
+  set divider [lindex [exec grep -m 1 {^\*DIVIDER} $spef] 1]
+  sta::set_path_divider $divider
+  read_spef {*}$args $spef
+  sta::set_path_divider /
+}
+
+read_parasitics $::env(FLAT_TOP_SPEF)
+set slices [get_cells -filter "ref_name == prec_slice" *]
+if {$::env(BOUNDARY_MODE) eq "flat"} {
+  foreach slice $slices {
+    read_parasitics $::env(FLAT_SLICE_SPEF) -path [get_full_name $slice]
+  }
+}
+
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ============================================================================
+# Slack at each slice input
+# ============================================================================
+
+# On the views a slice pin is an endpoint. Flat, the pin's slack is that of
+# the worst path through the slice's input buffer behind it.
+puts "BOUNDARY slices [llength $slices]"
+foreach slice $slices {
+  set name [get_full_name $slice]
+  foreach pin [get_pins $name/* -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {[regexp {/(core_clk|scan_en|scan_in\[\d+\])$} $pin_name]} {
+      continue
+    }
+    if {$::env(BOUNDARY_MODE) eq "flat"} {
+      set loads [get_pins -quiet -of_objects [get_nets $pin_name] -filter "direction == input"]
+      set slack Inf
+      foreach load $loads {
+        if {[string match $name/* [get_full_name $load]]} {
+          set slack [expr {min($slack, [get_property $load slack_max])}]
+        }
+      }
+    } else {
+      set slack [get_property $pin slack_max]
+    }
+    puts "BOUNDARY pin $pin_name $slack"
+  }
+}

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# boundary_compare.py    Slice-pin slack on the views against flat timing
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import gate_netlist
+from gate_netlist import ROOT, CannotRun
+
+parser = argparse.ArgumentParser(prog="boundary_compare.py")
+parser.add_argument("--variant", default="base")
+parser.add_argument("--corner", default="SS", choices=["SS", "TT", "FF"])
+parser.add_argument("--views", help="folder of the slice's timing views")
+parser.add_argument("--count", type=int, default=20, help="worst slice pins compared")
+parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
+parser.add_argument("--out", help="work folder")
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--timeout", type=int, default=1800)
+arguments = parser.parse_args()
+
+name = f"prec_top-{arguments.variant}"
+corner = arguments.corner
+roles = {"SS": "slow", "FF": "fast", "TT": "typical"}
+views = Path(arguments.views or ROOT / "build/slice/views").resolve()
+slice_netlist = (ROOT / "build/signoff/prec_slice/layout/final.v").resolve()
+top_netlist = (ROOT / f"build/signoff/{name}/layout/final.v").resolve()
+slice_spef = (ROOT / f"build/signoff/prec_slice/parasitics/{corner}.spef").resolve()
+top_spef = (ROOT / f"build/signoff/{name}/parasitics/{corner}.spef").resolve()
+view = views / f"prec_slice_{corner.lower()}.lib"
+folder = Path(arguments.out or ROOT / "build/own_checks/boundary" / name).resolve()
+folder.mkdir(parents=True, exist_ok=True)
+
+missing = [str(path) for path in (slice_netlist, top_netlist, slice_spef, top_spef, view) if not path.is_file()]
+if missing:
+    sys.exit("boundary_compare: FAIL, missing " + ", ".join(missing))
+
+# ============================================================================
+# Sessions
+# ============================================================================
+
+try:
+    flavours = gate_netlist.used_flavours([slice_netlist, top_netlist])
+    kit = [str(path) for path in gate_netlist.kit_liberty(flavours, corner)]
+    sta = gate_netlist.tool("sta")
+except CannotRun as error:
+    sys.exit(f"boundary_compare: FAIL, {error}")
+
+slacks = {}
+for mode in ("views", "flat"):
+    os.environ.update({
+        "SIGNOFF_MODE": "func",
+        "SIGNOFF_CORNER": corner,
+        "SIGNOFF_ROLE": roles[corner],
+        "BOUNDARY_MODE": mode,
+        "FLAT_LIBERTY": " ".join(kit + ([str(view)] if mode == "views" else [])),
+        "FLAT_SLICE_NETLIST": str(slice_netlist),
+        "FLAT_TOP_NETLIST": str(top_netlist),
+        "FLAT_SLICE_SPEF": str(slice_spef),
+        "FLAT_TOP_SPEF": str(top_spef),
+        "FLAT_SDC": str(ROOT / "constraints" / "prec_top.sdc"),
+    })
+    try:
+        text = gate_netlist.run([sta, "-no_init", "-no_splash", "-threads", arguments.threads, "-exit",
+                                 Path(__file__).resolve().parent / "boundary.tcl"],
+                                folder / f"{mode}.log", arguments.timeout, cwd=ROOT)
+    except CannotRun as error:
+        sys.exit(f"boundary_compare: FAIL, {mode} session: {str(error).splitlines()[0]}")
+    found = dict(re.findall(r"^BOUNDARY pin (\S+) (\S+)$", text, re.M))
+    if not found or not re.search(r"^BOUNDARY slices 8$", text, re.M):
+        sys.exit(f"boundary_compare: FAIL, the {mode} session gave no slice pins, see {folder / (mode + '.log')}")
+    # Slack comes in the Liberty's unit (ps); unconstrained pins read Inf
+    slacks[mode] = {pin: float(value) for pin, value in found.items()
+                    if re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?", value) and abs(float(value)) < 1e6}
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+worst = sorted(slacks["views"], key=slacks["views"].get)[:arguments.count]
+print(f"boundary_compare: {name}, func {corner}, {arguments.count} worst slice pins on the views against flat timing")
+print(f"{'pin':40} {'views (ps)':>11} {'flat (ps)':>10} {'difference':>11}")
+failed = 0
+for pin in worst:
+    flat = slacks["flat"].get(pin)
+    if flat is None:
+        print(f"{pin:40} {slacks['views'][pin]:11.1f} {'none':>10}")
+        failed += 1
+        continue
+    difference = flat - slacks["views"][pin]
+    mark = "" if abs(difference) <= arguments.tolerance else "  over"
+    failed += bool(mark)
+    print(f"{pin:40} {slacks['views'][pin]:11.1f} {flat:10.1f} {difference:+11.1f}{mark}")
+verdict = "PASS" if not failed and len(worst) == arguments.count else "FAIL"
+print(f"boundary_compare: {verdict}, {failed} of {len(worst)} pins beyond {arguments.tolerance:.0f} ps")
+sys.exit(0 if verdict == "PASS" else 1)
