@@ -84,7 +84,7 @@ output_ns = [0.0, 1.250]
 [[coverage.exclude]]
 module = "prec_slice_input"
 text   = ["queue_head <= head_shift ? queue_tail : push_entry;"]
-reason = "the second descriptor entry is never used, so the head never shifts from the tail. A new symbol needs a free buffer half, and by the time one is free the start entry of the symbol before it has left every dispatch FIFO and popped the queue."
+reason = "the second descriptor entry is never used, so the head never shifts from the tail. A new symbol needs a free buffer half, and by the time one is free the start entry of the symbol before it has left every dispatch FIFO and popped the queue. An assertion in prec_slice_input checks in every run that the queue never holds two entries."
 
 [[coverage.exclude]]
 module = "prec_top_ahb_core"
