@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Slew ECO on the filled slice, final database and extracted timing
+# eco.tcl    Slew and hold ECO, final database and extracted timing
 # ----------------------------------------------------------------------------
 
 set build $::env(SLICE_DIR)
@@ -14,6 +14,13 @@ read_db $build/7_1_finish.odb
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(SLICE_SDC)
+
+# Fill leaves and incremental routing starts ahead of the parasitics (EST-0104
+# otherwise). New cells' nets are timed on placement estimates, every other
+# net on its extracted wires.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef -corner ss $build/7_1_finish.spef
 read_spef -corner ff $build/7_1_finish.spef
 
@@ -49,9 +56,32 @@ foreach entry $resized {
 }
 puts "resized: [llength $resized] drivers, [llength $larger] of them larger"
 
+# ============================================================================
+# Hold on the extracted wires
+# ============================================================================
+
+# Extraction reads scan links about 9 ps closer to hold than the global
+# route's wires (scan-order-2), so the route stage's margin alone leaves
+# either thousands of delay cells or too little margin. Delay cells go here
+# where the extracted wires show a need.
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+unset_dont_use $::env(SLICE_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN)
+set_dont_use $::env(SLICE_HOLD_CELLS)
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+puts "hold: [llength $added] delay cells"
+set larger [concat $larger $added]
+
 if {[llength $larger]} {
-  remove_fillers
-  global_route -start_incremental
   set moved [legalise_only $larger]
   check_placement -verbose
 
@@ -60,6 +90,24 @@ if {[llength $larger]} {
   # ==========================================================================
 
   set nets [destroy_wires $moved]
+
+  # A first run that stopped on pins without an access point (DRT-1231),
+  # on nets that the ECO did not touch, names them here; their nets are
+  # routed again as well
+  if {[info exists ::env(SLICE_ECO_REROUTE_PINS)]} {
+    foreach pin [split [string trim $::env(SLICE_ECO_REROUTE_PINS)] \n] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "rerouted: [$net getName] at $pin"
+    }
+  }
   global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
   detailed_route \
     -output_drc $reports/7_2_eco_drc.rpt \
@@ -71,12 +119,15 @@ if {[llength $larger]} {
     error "ECO detailed route ended with $violations violations, see $reports/7_2_eco_drc.rpt"
   }
 
-  # ==========================================================================
-  # Fill
-  # ==========================================================================
-
-  filler_placement $::env(SLICE_FINISH_FILL_CELLS)
+} else {
+  global_route -end_incremental
 }
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $::env(SLICE_FINISH_FILL_CELLS)
 check_placement -verbose
 
 global_connect

@@ -123,11 +123,13 @@ export SLICE_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 export SLICE_ROUTE_ADJUSTMENTS           = M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1
 export SLICE_ROUTE_CONGESTION_ITERATIONS = 50
 
-# Repair on the global route's wires, margins in ps. Extraction later moves
-# a few scan paths up to 14 ps closer to hold than the global route's wires
-# showed, and the top's flat timing loses another 4 to 6 inside a block.
+# Repair on the global route's wires, margins in ps. Extraction reads scan
+# links about 9 ps closer to hold than these wires. At 20 ps nearly every
+# link inside a clock leaf took a delay cell (3,162 in signoff-full-1); at
+# 10 ps the route stage takes a few dozen and the ECO stage repairs hold on
+# the extracted wires (scan-order-2).
 export SLICE_ROUTE_SETUP_MARGIN          = 0
-export SLICE_ROUTE_HOLD_MARGIN           = 20
+export SLICE_ROUTE_HOLD_MARGIN           = 10
 
 # Least setup slack in ps at global route for detailed routing to start.
 # Extraction has read 25 ps better than the global route's wires here.
@@ -157,8 +159,11 @@ SLICE_FINISH_BLACK_BOX  = fakeram_256x128
 # The same drive in SLVT is tried first, since it keeps the layout; the
 # SLVT share stays far under its 28% ceiling.
 export SLICE_ECO_SLEW_MARGIN     = 5
-export SLICE_ECO_SLACK_TOLERANCE = 0
+export SLICE_ECO_SLACK_TOLERANCE = 1
 export SLICE_ECO_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Hold margin (ps) of the round on the extracted wires: 5 ps stays inside
+# the slice for flat timing, and 1 ps for the sign-off's own extraction
+export SLICE_ECO_HOLD_MARGIN     = 6
 
 # ============================================================================
 # Views for the top

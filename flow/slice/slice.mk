@@ -135,10 +135,16 @@ $(SLICE_DIR)/7_final.stamp: $(SLICE_DIR)/7_1_finish.odb FORCE
 	  flow/slice/reports.tcl flow/slice/eco_procs.tcl flow/slice/eco.tcl \
 	  $(call stage_settings,SLICE_PLACE_) $(call stage_settings,SLICE_CTS_) \
 	  $(call stage_settings,SLICE_ROUTE_) $(call stage_settings,SLICE_FINISH_) \
-	  $(call stage_settings,SLICE_ECO_)
+	  $(call stage_settings,SLICE_ECO_) $(call stage_settings,SLICE_HOLD_)
+
+# A routing run that stops on pins without an access point (DRT-1231) is
+# followed by one that routes their nets again too
+slice_blocked_pins = sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(SLICE_LOGS)/7_2_eco.log
 
 $(SLICE_DIR)/7_final.odb: $(SLICE_DIR)/7_final.stamp
-	$(call run_logged,$(SLICE_LOGS)/7_2_eco.log,$(OPENROAD_RUN) flow/slice/eco.tcl)
+	$(call run_logged,$(SLICE_LOGS)/7_2_eco.log,{ $(OPENROAD_RUN) flow/slice/eco.tcl || \
+	  { pins="$$($(slice_blocked_pins))"; test -n "$$pins" && \
+	    SLICE_ECO_REROUTE_PINS="$$pins" $(OPENROAD_RUN) flow/slice/eco.tcl; }; })
 
 $(SLICE_DIR)/7_final.gds: $(SLICE_DIR)/7_final.odb flow/py/stream_gds.py flow/py/routed_image.py
 	$(call run_logged,$(SLICE_LOGS)/7_3_gds.log,$(PYTHON) flow/py/stream_gds.py \
