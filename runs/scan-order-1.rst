@@ -112,7 +112,7 @@ wires removed, which routed clean with 0 violations. The ECO's check that no
 slack gets worse also stopped one run on a setup change of under 0.1 ps, and
 now allows 1 ps.
 
-The flow takes these settings from commit 7b7f6a3 on: 10 ps at the route
+The flow takes these settings from commit 350c945 on: 10 ps at the route
 stage and the ECO's hold round at 6 ps. They were not in ``signoff-full-1``,
 whose top was already built on the slice with 3,759 delay cells. The slice's
 routed utilisation then falls to 51.0%, so its outline is to be resized from
