@@ -65,7 +65,7 @@ Cell area without SRAMs             3,996.6 um2     3,951.6 um2     3,632.8 um2 
 Utilisation, routed                 52.69%          52.5%           51.0%          51.0%
 Setup at SS, extracted              +32.5 ps        +29.3 ps        +28.8 ps       +28.8 ps
 Hold at FF, extracted               +13.1 ps        +9.1 ps         +0.7 ps        +6.5 ps
-Hold at SS, extracted               +22.0 ps        +21.9 ps        +1.1 ps        +14.8 ps
+Hold at SS, extracted               not read        +21.9 ps        +1.1 ps        +14.8 ps
 Power (sign-off, TT)                29.43 mW        29.41 mW        not run        not run
 ==================================  ==============  ==============  =============  =============
 
