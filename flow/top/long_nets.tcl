@@ -70,7 +70,11 @@ proc repair_routed_slews {margin} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  repair_design -slew_margin $margin -cap_margin $margin
+  # On a database whose routed nets keep their wires, the router's tree of
+  # a net can miss a pin (RSZ-0074); the round then ends with what it did
+  if {[catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
+    puts "slew repair stopped: $message"
+  }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
