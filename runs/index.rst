@@ -190,6 +190,34 @@ tree. Area is the standard-cell area without macros.
      -
      -
 
+   * - signoff-full-1 (slice)
+     - sign-off, SIGNOFF PASS
+     - +29.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 3,952
+     - 27,021 placed
+   * - scan-order-2
+     - GDS, route hold margin 10 ps
+     - +28.8
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 3,633
+     - 23,897 placed
+   * - scan-order-3
+     - GDS, ECO hold round
+     - +28.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 3,633
+     - 23,902 placed
+
 2 Records
 =========
 
@@ -399,3 +427,15 @@ with setup +32.5 ps, hold +13.1 ps, 21,578 logic cells, 27,459 placed cells,
 29.4 mW and 0.43% IR drop. runs/signoff.csv keeps the figures of
 slice-signoff-3, which lie within the record check's 2% of these.
 
+
+2.8 Closure runs
+----------------
+
+The closure of the first full pass is recorded by class, each with the
+tool's lines, the cause, the fix and the figures before and after:
+``slice-boundary-1.rst`` (slice boundary timing and views),
+``scan-order-1.rst`` (scan chains by clock leaf and the slice's hold
+buffers, with scan-order-2 and scan-order-3), ``top-slew-1.rst`` (slew of
+the top's spine nets), ``port-skew-1.rst`` (clock arrival at the top's port
+registers) and ``signoff-full-1.rst`` (the first ``make signoff`` from a
+clean checkout, with its results).
