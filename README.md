@@ -23,30 +23,35 @@ at the north-east corner.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit f3d261c,
-with one later change to the slice's assertions whose reason its commit
-names (see the specification, section 13).
+with two later assertion-only changes to the slice whose reasons their
+commits name (see the specification, section 13); neither changes the
+netlist.
 
-Both levels are routed to GDS, and the sign-off command has run whole on
-the slice and on both outlines of the top, in the functional and the scan
-shift mode at SS, TT and FF. The slice is signed off (`slice-signoff-4`,
-SIGNOFF PASS, 28 checks), rebuilt with a buffer at every port. On the top
-(`top-signoff-2`) setup and hold are met at every corner and mode on both
-outlines, and rtl, equiv, gatesim, IR drop, LVS, crossings, coverage and
-mutants pass. Still open on the top:
+The first `make signoff` from a clean checkout (`signoff-full-1`, commit
+a0c3e80, `runs/signoff-full-1.rst`) rebuilt the slice and signed it off
+(SIGNOFF PASS, 28 checks, setup +29.3 ps, hold +9.1 ps at FF). Both builds
+of the top stopped in that run, the reduced outline on overflow in its first
+global route and the base outline in its ECO, and each was resumed from the
+stage that stopped after a fix (commits c05826e and 0499c1c). The figures of
+the top below come from those resumed builds; the sign-off runs that judge
+them are named where they finished.
 
-- electrical: slew over the 320 ps limit on 10 pins (base, up to 389 ps)
-  and 24 (reduced, up to 430 ps), weak drivers of spine nets behind long
-  wires after the ECO's reroute;
-- clocks (reduced outline only): port registers up to 54.4 ps from the mean
-  clock arrival against 50 ps;
-- structure: two stale `[[allow]]` names failed the whole runs; with them
-  removed the check passes on both outlines (`--only structure`), but no
-  whole run has been made since.
+Closure work of this run, with a record for each class in `runs/`:
 
-The project's flat timing across the hierarchy misses setup by 155.3 ps
-(base) on pin registers of `u_slice_4`: the slice's hold repair put delay
-cells between those pins and their new input buffers, and the slice's timing
-view does not show how they slow under the top's slew.
+- Slice boundary: the slice's hold repair no longer puts delay cells between
+  a pin and its input buffer, the minimum input delay is derived from the
+  top, and the slice's timing views table each pin's checks over the input
+  slew that the top presents (`slice-boundary-1`).
+- Scan chains are reordered by clock leaf after the tree, at both levels
+  (`scan-order-1`). In the full run the slice kept 3,759 hold delay cells
+  against 4,195; a later flow change (route stage at 10 ps, a hold round on
+  the extracted wires) brings that to 640 with +6.5 ps of hold
+  (`scan-order-3`), and takes effect in the next full run.
+- Top slew: the base outline left detailed routing with no pin over the
+  320 ps limit, against 10 in top-eco-3 (`top-slew-1`).
+- Port register skew: routing still takes the top's port registers beyond
+  50 ps from the mean (54.2 ps, base, flow estimate), which needs the clock
+  nets routed first (`port-skew-1`).
 
 The top's own logic is 29,909 cells (`top-signoff-2`), about 1.9 times its
 original estimate of 16,000. The difference is in the dispatch FIFOs. Each
@@ -59,6 +64,9 @@ about 208,000.
 Every open item stands in `signoff/pending` with its figure.
 
 ![Routed slice](doc/images/prec_slice_route.png)
+
+The picture shows the routed slice of `signoff-full-1`, with its five SRAMs
+along the south edge and its pins on the north edge.
 
 ## Targets and results
 
