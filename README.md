@@ -16,9 +16,9 @@ reduced-outline revision.
 
 ![Routed top, base outline](doc/images/prec_top_route.png)
 
-The picture shows the routed top of run `top-eco-3` (base outline): row 2 of
-slices at the top, row 1 at the bottom, the spine between them, and the notch
-at the north-east corner.
+The picture shows the routed top of run `signoff-full-1` (base outline):
+row 2 of slices at the top, row 1 at the bottom, the spine between them, and
+the notch at the north-east corner.
 
 ## Status
 
