@@ -529,20 +529,21 @@ half and the writing of the second. For 4,096-bin four-layer symbols, with the
 IFFT engine requesting as soon as it can, that spacing is given in the
 following table.
 
-======================================================================  ======
+======================================================================  =======
 Step                                                                    Cycles
-======================================================================  ======
+======================================================================  =======
 three back-to-back bursts after the first request of symbol k           1,536
 release of the half after the fourth request                            516
 ``in_ready`` and the ``in_sop`` beat of symbol k + 2 in that half       2
 two idle cycles after the ``in_sop`` beat, then 2,047 further beats     2,049
-last beat to the first request of k + 2 (finish latency 24 + L)        28
+last beat to the first request of k + 2 (finish latency 24 + L)         28
 **Total for two symbols**                                               4,131
-======================================================================  ======
+======================================================================  =======
 
 The period is thus 2,065.5 cycles a symbol on average, against the limit of
 2,100, a margin of about 34 cycles a symbol. The finish latency is that of
-the Interface Specification, section 4.3, for a quiet four-layer symbol. Symbol k + 1 is written while
+the Interface Specification, section 4.3, for a quiet four-layer symbol.
+Symbol k + 1 is written while
 symbol k is read, and its 2,053 input cycles fit inside the period, so the
 input is not the bottleneck. The testbench's sustained workload measures the
 figure (``cycles_per_symbol``).

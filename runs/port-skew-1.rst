@@ -2,9 +2,9 @@
 .. port-skew-1.rst    Clock arrival at the top's port registers
 .. ----------------------------------------------------------------------------
 
-==================================
+=====================================
 Port Register Skew at the Top (Run 1)
-==================================
+=====================================
 
 1 Cause
 =======

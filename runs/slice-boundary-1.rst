@@ -56,5 +56,34 @@ unless every other line of the six models matches. The clock pin takes
 3 Results
 =========
 
-The results of the full run ``signoff-full-1`` are given in its record,
-``signoff-full-1.rst``, with the comparison of the 20 worst pins.
+On the base outline of ``signoff-full-1`` (func, SS) the same comparison
+gives:
+
+.. code-block:: text
+
+   pin                                       views (ps)  flat (ps)  difference
+   u_slice_5/tbl_data[7]                           38.6        7.2       -31.5  over
+   u_slice_4/tbl_antenna[1]                        39.5       12.4       -27.1  over
+   u_slice_4/tbl_data[19]                          45.1       14.5       -30.6  over
+   u_slice_4/tbl_row[7]                            47.1       19.8       -27.3  over
+   u_slice_4/desc_perm[2]                          48.7       18.4       -30.3  over
+   boundary_compare: FAIL, 20 of 20 pins beyond 5 ps
+
+The following table summarises the 20 worst pins.
+
+============================  ==============  ================
+Figure                        top-signoff-2   signoff-full-1
+============================  ==============  ================
+Worst slack on the views      +28.9 ps        +38.6 ps
+Worst slack flat              -155.3 ps       +7.2 ps
+Difference, flat less views   -50 to -208 ps  -27 to -33 ps
+============================  ==============  ================
+
+The pins now meet setup flat, and the difference has fallen by a factor of
+six, but it still misses the 5 ps that the views must match. It is nearly
+the same at every pin, in every slice and on every bus, so it comes from the
+clock side of the model rather than from the data path behind a pin. The
+views take the slice's clock insertion at one clock slew and without the
+top's derate on the slice's tree; the next step is to compare the slice's
+register clock arrival in flat timing with the insertion that the views give
+and that the top balances to.

@@ -2,9 +2,9 @@
 .. top-slew-1.rst    Slew of the top's spine nets after whole routes
 .. ----------------------------------------------------------------------------
 
-=================================
+===================================
 Top Slew after Whole Routes (Run 1)
-=================================
+===================================
 
 1 Cause
 =======
@@ -47,12 +47,12 @@ In ``signoff-full-1`` the global-route stage's rounds found and repaired the
 following on the route's wires (``RSZ-0034`` counts pins over the limit less
 the 25% margin).
 
-==================  ===========================  ===========================
-Round               base                          reduced
-==================  ===========================  ===========================
-first               38 pins, 7 resized, 9 added   124 pins, 58 resized, 13 added
-second              35 pins, 2 resized, 11 added  75 pins, 5 resized, 13 added
-==================  ===========================  ===========================
+==================  ================================  ================================
+Round               base                              reduced
+==================  ================================  ================================
+first               38 pins, 7 resized, 9 added       124 pins, 58 resized, 13 added
+second              35 pins, 2 resized, 11 added      75 pins, 5 resized, 13 added
+==================  ================================  ================================
 
 Each whole route gives new wires to other nets, so the rounds do not reach
 zero at the margin. After detailed routing and the ECO, the base outline's

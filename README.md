@@ -75,32 +75,36 @@ Each figure names the run that produced it; `runs/index.rst` and
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +32.5 ps; top +28.7 ps (base), +1.9 ps (reduced) on the slice views; flat -155.3 ps (base), -197.4 ps (reduced) | `slice-signoff-4`, `top-signoff-2`, `flat-timing-2` |
-| Hold at FF and SS | no violation | slice +13.1 ps (FF); top +2.9 ps (base), +5.7 ps (reduced), worst over modes and corners; flat -12.1 ps (base, FF), -8.1 ps (reduced, FF) | `slice-signoff-4`, `top-signoff-2`, `flat-timing-2` |
-| Cells per slice | about 24,000 | 21,578 logic cells, 27,459 placed | `slice-signoff-4` |
-| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 38,707 placed (base), 38,948 (reduced) | `top-signoff-2` |
+| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +29.3 ps; top -1.0 ps at 1 endpoint (base), -35.1 ps at 79 (reduced) on the slice views; flat -1.0 ps (base, the same top path) | `signoff-full-1` |
+| Hold at FF and SS | no violation | slice +9.1 ps (FF); top +10.6 ps (base), +14.5 ps (reduced), worst over modes and corners; flat -10.8 ps at 98 top input registers (base, FF) | `signoff-full-1` |
+| Slew | at most 320 ps at every corner | slice and top base: no pin over; top reduced: 33 pins at SS, up to 369.6 ps | `signoff-full-1` |
+| Cells per slice | about 24,000 | 21,578 logic cells, 27,021 placed (23,902 placed in `scan-order-3`, not yet signed off) | `signoff-full-1` |
+| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 36,428 placed (base), 36,200 (reduced) | `signoff-full-1` |
 | Cells in the block | about 208,000 | 202,533 logic cells over both levels | `top-signoff-2` |
-| SRAMs | 40 | 40 placed, 5 in each slice | `targets-2` |
-| Slice utilisation | 53% routed | 52.69% | `targets-2` |
-| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `targets-2` |
-| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `targets-2` |
-| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere | `targets-2` |
-| SLVT share | at most 28% | slice 0 of 27,459 cells; top 2 of 38,707 (base), 19 of 38,948 (reduced) | `targets-2` |
-| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.43%; top 0.70% (base), 1.29% (reduced); over the levels 1.13% (base) and 1.72% (reduced) | `slice-signoff-4`, `top-signoff-2` |
+| SRAMs | 40 | 40 placed, 5 in each slice | `signoff-full-1` |
+| Slice utilisation | 53% routed | 52.48% | `signoff-full-1` |
+| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `signoff-full-1` |
+| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `signoff-full-1` |
+| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere; 434 kept pins unchanged between the revisions | `signoff-full-1` |
+| SLVT share | at most 28% | slice 0 of 27,021 cells; top 25 of 36,428 (base), 45 of 36,200 (reduced) | `signoff-full-1` |
+| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.45%; top 1.04% (base), 0.57% (reduced) | `signoff-full-1` |
 | Read latency | at most 10 cycles | 9 cycles in every burst | bench `test=workload` |
 | Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | bench `test=workload` |
-| Clock at the top | | latency 811 ps, skew 65.4 ps, port registers 37.8 ps from the mean (SS, base); port registers 54.4 ps from the mean (reduced, against 50 ps) | `top-signoff-2` |
+| Clock at the top | port registers within 50 ps of the mean | latency 782.6 ps, skew 85.3 ps, port registers 54.9 ps from the mean (SS, base, over); reduced 806.4 ps, 64.2 ps and 32.8 ps | `signoff-full-1` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `top-signoff-2` |
-| Power | | slice 29.4 mW, block 255.6 mW with the SRAMs at 1.8 mW each (estimate) | `slice-signoff-4`, `top-signoff-2` |
-| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base; top reduced | `slice-signoff-4`, `top-signoff-2` |
+| Power | | slice 29.4 mW, block 254.6 mW with the SRAMs at 1.8 mW each (estimate) | `signoff-full-1` |
+| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base, top reduced | `signoff-full-1` |
 
-The own scripts ran on the netlists and parasitics that `top-signoff-2` and
-`slice-signoff-4` wrote: scan shift through all 20 chains of both outlines
-(38,256 scan flops) and the two of the slice (pass), the four-state
-simulation of both outlines (pass), flat timing (`flat-timing-2`, fail, as
-above) and the targets (`targets-2`). `signoff/pending` says the same for
-each. The sign-off command is the project's sign-off; these scripts cover
-only what it does not measure.
+The own scripts ran on the netlists and parasitics of the sign-off runs of
+`signoff-full-1`: scan shift through the chains of the slice and of both
+outlines (pass), the four-state simulation of both outlines (pass), the
+targets (pass, 17 targets) and the pin comparison of the revisions (pass,
+434 kept pins unchanged). Flat timing fails on both outlines: the top's own
+setup misses, hold at FF on 88 top input-port registers whose budget flat
+counts from the mean arrival of every register, slices included, and on 10
+registers behind slice outputs (`runs/signoff-full-1.rst`, section 4).
+`signoff/pending` gives each miss with its figure. The sign-off command is
+the project's sign-off; these scripts cover only what it does not measure.
 
 ## Layout of the repository
 
