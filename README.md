@@ -33,8 +33,18 @@ a0c3e80, `runs/signoff-full-1.rst`) rebuilt the slice and signed it off
 of the top stopped in that run, the reduced outline on overflow in its first
 global route and the base outline in its ECO, and each was resumed from the
 stage that stopped after a fix (commits c05826e and 0499c1c). The figures of
-the top below come from those resumed builds; the sign-off runs that judge
-them are named where they finished.
+the top below come from those resumed builds and their whole sign-off runs:
+
+- prec_top base: SIGNOFF FAIL, 27 checks passed; setup misses by 1.0 ps at
+  one endpoint, and the port registers lie 54.9 ps from the mean clock
+  arrival against 50 ps.
+- prec_top reduced: SIGNOFF FAIL, 27 checks passed; setup misses by 35.1 ps
+  at 79 endpoints, and 33 pins exceed the 320 ps slew limit (up to
+  369.6 ps).
+
+Both misses trace to the top's clock after routing, whose spread grew from
+51 ps on placement's estimates to 85 ps (base). A single `make signoff`
+with SIGNOFF PASS at every level is therefore still open.
 
 Closure work of this run, with a record for each class in `runs/`:
 
@@ -47,11 +57,12 @@ Closure work of this run, with a record for each class in `runs/`:
   against 4,195; a later flow change (route stage at 10 ps, a hold round on
   the extracted wires) brings that to 640 with +6.5 ps of hold
   (`scan-order-3`), and takes effect in the next full run.
-- Top slew: the base outline left detailed routing with no pin over the
-  320 ps limit, against 10 in top-eco-3 (`top-slew-1`).
-- Port register skew: routing still takes the top's port registers beyond
-  50 ps from the mean (54.2 ps, base, flow estimate), which needs the clock
-  nets routed first (`port-skew-1`).
+- Top slew: the base outline passes the electrical check, against 10 pins
+  over the limit in top-signoff-2; the reduced outline still has 33
+  (`top-slew-1`).
+- Port register skew: the reduced outline passes at 32.8 ps (54.4 ps
+  before); the base outline is at 54.9 ps, which needs the clock nets
+  routed first (`port-skew-1`).
 
 The top's own logic is 29,909 cells (`top-signoff-2`), about 1.9 times its
 original estimate of 16,000. The difference is in the dispatch FIFOs. Each
