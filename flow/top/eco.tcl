@@ -14,7 +14,7 @@ read_liberty -corner ss $::env(TOP_VIEWS_DIR)/prec_slice_ss.lib
 read_liberty -corner ff $::env(TOP_VIEWS_DIR)/prec_slice_ff.lib
 
 read_db $build/7_1_finish.odb
-source $::env(RC_TCL)
+source $::env(TOP_GRT_RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 # Fill leaves and incremental routing starts ahead of the parasitics, which
@@ -43,6 +43,55 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set slack_before [slack_figures]
 
+# Cells of the same footprint as before the ECO keep every pin and wire;
+# new cells and cells of another width are legalised and routed again
+set block [ord::get_db_block]
+set footprints [dict create]
+foreach inst [$block getInsts] {
+  dict set footprints [$inst getName] [[$inst getMaster] getWidth]
+}
+
+# ============================================================================
+# Clock balance on the extracted wires
+# ============================================================================
+
+# The global-route stage balanced the taps and slice branches on its own
+# estimates. Extraction after detailed routing spread the groups' mean
+# arrivals over 66 ps at SS (signoff-full-1, reduced outline: 775.8 to
+# 841.7 ps, against 23 ps on the estimates), which put 131 ps of skew
+# against the worst setup path, and left the base outline's port registers
+# 54.9 ps from the mean. Every group is padded again up to the latest one,
+# timed on the extracted wires. The padding nets are timed on placement
+# estimates, the SPEF being read again for every other net.
+proc update_extracted {} {
+  estimate_parasitics -placement
+  read_spef -corner ss $::env(TOP_RUN_DIR)/7_1_finish.spef
+  read_spef -corner ff $::env(TOP_RUN_DIR)/7_1_finish.spef
+}
+set insertion [slice_insertions]
+report_clock_balance $insertion
+if {$::env(TOP_ECO_CLOCK_BALANCE)} {
+  # Padding buffers of the global-route stage keep their names
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clock_.+)_pad_(\d+)} [$inst getName] -> group index]} {
+      if {![info exists ::pad_count($group)] || $::pad_count($group) < $index} {
+        set ::pad_count($group) $index
+      }
+    }
+  }
+  balance_clock [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) update_extracted
+  set pads 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $footprints [$inst getName]]} {
+      incr pads
+    }
+  }
+  puts "eco: $pads clock padding buffers"
+  report_clock_balance $insertion
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 proc misses {} {
   set slack [slack_figures]
   set slews [llength [slew_margin_pins 0]]
@@ -61,13 +110,6 @@ proc misses {} {
 # pin and wire. Buffers and larger cells follow only for what is left, and
 # are the only cells that are legalised and routed again. Their nets are
 # timed on estimates until the extraction below.
-set block [ord::get_db_block]
-set footprints [dict create]
-foreach inst [$block getInsts] {
-  dict set footprints [$inst getName] [[$inst getMaster] getWidth]
-}
-
-set changed {}
 if {[misses]} {
   repair_design -match_cell_footprint -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
   # Buffer removal and pin swaps rewire routed pins, which the incremental
@@ -83,14 +125,15 @@ if {[misses]} {
   }
   # Hold buffers can share a port's net with its gates
   buffer_bare_ports $::env(TOP_ECO_PORT_BUFFER) $::env(TOP_ECO_PORT_CLOCKS)
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $footprints $name] || [dict get $footprints $name] != [[$inst getMaster] getWidth]} {
-      lappend changed $name
-    }
-  }
-  puts "eco: [llength $changed] cells added or of another width"
 }
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $footprints $name] || [dict get $footprints $name] != [[$inst getMaster] getWidth]} {
+    lappend changed $name
+  }
+}
+puts "eco: [llength $changed] cells added or of another width"
 
 if {[llength $changed]} {
   set moved [legalise_only $changed]

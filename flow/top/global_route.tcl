@@ -11,7 +11,7 @@ read_liberty -corner ss $::env(TOP_VIEWS_DIR)/prec_slice_ss.lib
 read_liberty -corner ff $::env(TOP_VIEWS_DIR)/prec_slice_ff.lib
 
 read_db $build/5_cts.odb
-source $::env(RC_TCL)
+source $::env(TOP_GRT_RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 

@@ -150,6 +150,14 @@ export TOP_CTS_HOLD_MARGIN   = 10
 # Routing
 # ============================================================================
 
+# Wire resistance and capacitance per layer for estimates from the global
+# route on. The platform's table gave the spine's M6 wires about a third
+# less capacitance than extraction, so slews that repair passed on the
+# global route came out of detailed routing over the limit (signoff-full-1,
+# reduced outline: 43 pins). flow/py/fit_layer_rc.py fitted each layer's
+# capacitance to the routed base outline of signoff-full-1.
+export TOP_GRT_RC_TCL = flow/top/layer_rc.tcl
+
 # Share of each layer's tracks kept back from the global router. With more
 # kept back, the resistance-aware router could not clear the spine.
 export TOP_GRT_M2_ADJUSTMENT = 0.4
@@ -190,6 +198,8 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # slack may take (ps). SLVT is allowed here for swaps that keep the layout.
 # In top-signoff-1, margins of 10 and 5 ps left setup at -20.7 ps (reduced)
 # and hold at -1.4 ps (base) once the ECO's nets were routed.
+# Taps and slice branches padded again on the extracted wires (eco.tcl)
+export TOP_ECO_CLOCK_BALANCE   = 1
 export TOP_ECO_SETUP_MARGIN    = 30
 export TOP_ECO_HOLD_MARGIN     = 15
 export TOP_ECO_SLEW_MARGIN     = 10

@@ -141,7 +141,7 @@ $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
 # ============================================================================
 
 $(TOP_RUN_DIR)/6_1_global_route.stamp: $(TOP_RUN_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/long_nets.tcl flow/top/global_route.tcl \
+	@$(STAMP) $@ $< $(TOP_TIMING_INPUTS) flow/top/clock.tcl flow/top/long_nets.tcl flow/top/global_route.tcl $(TOP_GRT_RC_TCL) \
 	  $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_HOLD_)
 
 $(TOP_RUN_DIR)/6_1_global_route.odb: $(TOP_RUN_DIR)/6_1_global_route.stamp
@@ -175,7 +175,7 @@ $(TOP_RUN_DIR)/7_1_finish.odb $(TOP_RUN_DIR)/7_1_finish.spef &: $(TOP_RUN_DIR)/7
 # The ECO repairs what extraction shows, on the routed and filled database
 $(TOP_RUN_DIR)/7_final.stamp: $(TOP_RUN_DIR)/7_1_finish.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_1_finish.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
-	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/ports.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
+	  flow/slice/eco_procs.tcl flow/top/long_nets.tcl flow/top/ports.tcl flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_GRT_RC_TCL) \
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
 	  $(call stage_settings,TOP_ECO_) $(call stage_settings,TOP_HOLD_)
 
@@ -191,7 +191,7 @@ $(TOP_ECO_FILES) &: $(TOP_RUN_DIR)/7_final.stamp
 # limit, on the extracted wires
 $(TOP_RUN_DIR)/7_4_slew.stamp: $(TOP_RUN_DIR)/7_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_3_eco.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
-	  flow/slice/eco_procs.tcl flow/top/eco_slew.tcl \
+	  flow/slice/eco_procs.tcl flow/top/eco_slew.tcl $(TOP_GRT_RC_TCL) \
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
 	  $(call stage_settings,TOP_ECO_)
 
