@@ -106,10 +106,45 @@ dict for {net_name entries} $nets {
     }
   }
 
+  if {[llength [$db_net getBTerms]]} {
+    puts "slew round: $net_name left as it is, a port net"
+    continue
+  }
+
   # A halfway buffer ahead of several loads adds its delay to every branch
-  # (top-eco-4), so only nets with one load are split
-  if {[llength $loads] != 1 || [llength [$db_net getBTerms]]} {
-    puts "slew round: $net_name left as it is, [llength $loads] loads"
+  # (top-eco-4). On a net of several loads the buffer therefore drives only
+  # the loads over the margin, halfway between the driver and their centre
+  # (signoff-full-1: net6000 of the reduced outline, 46 loads behind a
+  # BUFx10, which no size brought under the limit).
+  if {[llength $loads] > 1} {
+    set over_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      set pin [get_pins [lindex $entry 0]]
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend over_pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {![llength $over_pins]} {
+      puts "slew round: $net_name left as it is, no load pin over the margin"
+      continue
+    }
+    set x [expr {([lindex $driver 0] + $sum_x / [llength $over_pins]) / 2.0 / $micron}]
+    set y [expr {([lindex $driver 1] + $sum_y / [llength $over_pins]) / 2.0 / $micron}]
+    incr count
+    set name "slew_buffer_$count"
+    insert_buffer -load_pins $over_pins -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -location [list $x $y] \
+      -buffer_name $name -net_name "${name}_net"
+    puts [format "slew round: %s on %s at (%.1f, %.1f) drives %d of its %d loads" \
+      $name $net_name $x $y [llength $over_pins] [llength $loads]]
     continue
   }
   set far {}
