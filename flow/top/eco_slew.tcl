@@ -133,9 +133,16 @@ dict for {net_name entries} $nets {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    # Where only the driver's own pin is over, the buffer takes every load
     if {![llength $over_pins]} {
-      puts "slew round: $net_name left as it is, no load pin over the margin"
-      continue
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend over_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
     }
     set x [expr {([lindex $driver 0] + $sum_x / [llength $over_pins]) / 2.0 / $micron}]
     set y [expr {([lindex $driver 1] + $sum_y / [llength $over_pins]) / 2.0 / $micron}]
