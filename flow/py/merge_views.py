@@ -10,6 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("output")
 parser.add_argument("--models", nargs="+", required=True, metavar="SLEW=FILE",
                     help="one model for each input transition (ps), written alike otherwise")
+parser.add_argument("--max-transition", type=float, required=True,
+                    help="slew limit (ps) given to every input pin")
 args = parser.parse_args()
 
 models = []
@@ -76,6 +78,26 @@ while row < len(skeleton):
 
 if template or tables == 0:
     sys.exit("merge_views: no table template or no constraint found")
+
+# write_timing_model gives the pins no slew limit, so the top neither
+# repaired nor checked the slew at a slice pin: signoff-full-1 drove
+# u_slice_5/tbl_data[7] at 870 ps, beyond every table here, and flat timing
+# read the pin 31 ps worse than the views. Each input pin takes the limit of
+# the cells behind it, which also keeps the top's slews inside the tables.
+limited = []
+inputs = 0
+for line in merged:
+    limited.append(line)
+    found = re.fullmatch(r"(\s*)direction : input;", line)
+    if found:
+        limited.append(f"{found.group(1)}max_transition : {args.max_transition:.5f};")
+        inputs += 1
+if inputs == 0:
+    sys.exit("merge_views: no input pin found")
+if args.max_transition > slews[-1]:
+    sys.exit(f"merge_views: the limit {args.max_transition} ps lies beyond the tables' last transition")
+merged = limited
 with open(args.output, "w") as stream:
     stream.write("\n".join(merged) + "\n")
-print(f"merge_views: {tables} constraints over transitions of {index} ps in {args.output}")
+print(f"merge_views: {tables} constraints over transitions of {index} ps, {inputs} input pins limited to "
+      f"{args.max_transition:.0f} ps, in {args.output}")

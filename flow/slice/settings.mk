@@ -176,6 +176,9 @@ export SLICE_VIEWS_DIR ?= $(SLICE_DIR)/views
 # at the slice's clock pin
 export SLICE_VIEWS_SLEWS      = 10 40 80 160 320 480
 export SLICE_VIEWS_CLOCK_SLEW = 30
+# Slew limit (ps) of every input pin in the views: that of the kit's cells
+# behind the pins, so that the top repairs and checks the slew at a slice pin
+export SLICE_VIEWS_MAX_TRANSITION = 320
 SLICE_VIEWS_LIBS_SS = $(LIBS_SS)
 SLICE_VIEWS_LIBS_TT = $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT) $(SRAM_LIB)
 SLICE_VIEWS_LIBS_FF = $(LIBS_FF)

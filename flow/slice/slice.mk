@@ -167,7 +167,8 @@ $(SLICE_VIEWS_DIR)/views.stamp: $(SLICE_DIR)/7_final.odb FORCE
 	  $(call stage_settings,SLICE_VIEWS_)
 
 # slice_merge CORNER: one table of the corner's models over the transitions
-slice_merge = $(PYTHON) flow/py/merge_views.py $(SLICE_VIEWS_DIR)/prec_slice_$(1).lib --models \
+slice_merge = $(PYTHON) flow/py/merge_views.py $(SLICE_VIEWS_DIR)/prec_slice_$(1).lib \
+  --max-transition $(SLICE_VIEWS_MAX_TRANSITION) --models \
   $(foreach slew,$(SLICE_VIEWS_SLEWS),$(slew)=$(SLICE_VIEWS_DIR)/transitions/prec_slice_$(1)_$(slew).lib)
 
 $(SLICE_VIEWS) &: $(SLICE_VIEWS_DIR)/views.stamp
