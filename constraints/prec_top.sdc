@@ -78,8 +78,17 @@ set_load 5  [all_outputs]
 set_load 10 $ahb_outputs
 
 source /opt/signoff/sdc.tcl
-set at_core   [at_mean_arrival core_clk]
-set at_fabric [at_mean_arrival fabric_clk]
+# Flat timing of the whole block (scripts/flat_timing.py) names the
+# reference registers that the top's own sign-off chose at the same mode and
+# corner. Flat, the mean would also count the slices' 32,520 registers, and
+# the port budgets, which are the top's contract, would move with them.
+if {[info exists ::prec_port_reference]} {
+  set at_core   [list -clock core_clk   -reference_pin [get_pins [dict get $::prec_port_reference core_clk]]]
+  set at_fabric [list -clock fabric_clk -reference_pin [get_pins [dict get $::prec_port_reference fabric_clk]]]
+} else {
+  set at_core   [at_mean_arrival core_clk]
+  set at_fabric [at_mean_arrival fabric_clk]
+}
 
 # ============================================================================
 # Symbol input and IFFT interface (core_clk)

@@ -27,6 +27,8 @@ parser.add_argument("--sdc", default=str(ROOT / "constraints" / "prec_top.sdc"))
 parser.add_argument("--block", default="prec_slice", help="module of the hardened instances")
 parser.add_argument("--modes", nargs="+", default=list(MODES))
 parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+parser.add_argument("--reference", help="the top's sign-off timing folder, whose MODE/CORNER/effective.sdc names"
+                    " the port budgets' reference registers")
 parser.add_argument("--out", help="work folder")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
@@ -38,6 +40,7 @@ top_netlist = Path(arguments.top or ROOT / f"build/signoff/{name}/layout/final.v
 slice_parasitics = Path(arguments.slice_parasitics or ROOT / "build/signoff/prec_slice/parasitics").resolve()
 top_parasitics = Path(arguments.top_parasitics or ROOT / f"build/signoff/{name}/parasitics").resolve()
 sdc = Path(arguments.sdc).resolve()
+reference = Path(arguments.reference or ROOT / f"build/signoff/{name}/timing").resolve()
 folder = Path(arguments.out or ROOT / "build" / "own_checks" / "flat_timing" / name).resolve()
 session = Path(__file__).resolve().parent / "flat_timing.tcl"
 verdicts = []
@@ -90,9 +93,25 @@ def corner_liberty(corner, flavours):
 # Sessions
 # ============================================================================
 
-def inputs(corner):
-    files = [slice_netlist, top_netlist, sdc, slice_parasitics / f"{corner}.spef", top_parasitics / f"{corner}.spef"]
+def inputs(mode, corner):
+    files = [slice_netlist, top_netlist, sdc, slice_parasitics / f"{corner}.spef", top_parasitics / f"{corner}.spef",
+             reference / mode / corner / "effective.sdc"]
     return [path for path in files if not path.is_file()]
+
+
+# The port budgets count from one register of each clock, which the top's
+# sign-off chose nearest the mean arrival of the registers it sees. Flat,
+# the mean would take in the slices' registers as well; the flat session
+# names the same registers as the top's sign-off instead.
+def reference_pins(path):
+    pins = {}
+    for clock, pin in re.findall(r"-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]",
+                                 path.read_text()):
+        pins.setdefault(clock, set()).add(pin)
+    if sorted(pins) != ["core_clk", "fabric_clk"] or any(len(found) != 1 for found in pins.values()):
+        raise ValueError(f"{path} names no single reference register of each clock: "
+                         + "; ".join(f"{clock} {sorted(found)}" for clock, found in sorted(pins.items())))
+    return " ".join(f"{clock} {{{next(iter(found))}}}" for clock, found in sorted(pins.items()))
 
 
 print(f"flat_timing: {name}, {arguments.block} from {slice_netlist}, top from {top_netlist}")
@@ -106,9 +125,14 @@ except CannotRun as error:
 for mode in arguments.modes:
     for corner in arguments.corners:
         item = f"{mode} {corner}"
-        missing = inputs(corner)
+        missing = inputs(mode, corner)
         if missing:
             report("FAIL", item, "missing " + ", ".join(str(path) for path in missing))
+            continue
+        try:
+            port_reference = reference_pins(reference / mode / corner / "effective.sdc")
+        except ValueError as error:
+            report("FAIL", item, str(error))
             continue
         if not flavours:
             report("FAIL", item, "the netlists use no ASAP7 cell")
@@ -127,6 +151,7 @@ for mode in arguments.modes:
             "FLAT_SLICE_SPEF": str(slice_parasitics / f"{corner}.spef"),
             "FLAT_TOP_SPEF": str(top_parasitics / f"{corner}.spef"),
             "FLAT_SDC": str(sdc),
+            "FLAT_PORT_REFERENCE": port_reference,
             "FLAT_REPORTS": str(reports),
         }
         os.environ.update(environment)

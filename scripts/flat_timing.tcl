@@ -66,6 +66,7 @@ puts "FLAT loaded_unannotated $loaded"
 # ============================================================================
 
 set ::clock_tree_built 1
+set ::prec_port_reference [dict create {*}$::env(FLAT_PORT_REFERENCE)]
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

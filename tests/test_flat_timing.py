@@ -28,7 +28,24 @@ def parasitics(tmp_path):
     return folders
 
 
+REFERENCE_LINES = (
+    "set_input_delay 0.0 -clock [get_clocks {core_clk}] -min -add_delay "
+    "-reference_pin [get_pins {in_ready_reg/CLK}] [get_ports {in_valid}]\n"
+    "set_input_delay 0.0 -clock [get_clocks {fabric_clk}] -min -add_delay "
+    "-reference_pin [get_pins {ahb_hreadyout_reg/CLK}] [get_ports {ahb_hsel}]\n")
+
+
+def reference_folder(folder, text=REFERENCE_LINES):
+    for mode in ("func", "shift"):
+        for corner in CORNERS:
+            (folder / mode / corner).mkdir(parents=True, exist_ok=True)
+            (folder / mode / corner / "effective.sdc").write_text(text)
+    return folder
+
+
 def flat(tmp_path, parasitics, sdc=CASES / "gates_prec_top.sdc", *options):
+    if "--reference" not in options:
+        options = ("--reference", reference_folder(tmp_path / "reference"), *options)
     result = subprocess.run([sys.executable, SCRIPT, "--slice", CASES / "gates_prec_slice.v",
                              "--top", CASES / "gates_prec_top.v",
                              "--slice-parasitics", parasitics["prec_slice"], "--top-parasitics", parasitics["prec_top"],
@@ -92,3 +109,21 @@ def test_slice_side_of_a_crossing_net_missing_fails(tmp_path, parasitics):
     assert result.returncode != 0
     assert verdicts == {"func SS": "FAIL"}, result.stdout
     assert "drivers partly annotated" in result.stdout
+
+
+def test_missing_reference_of_the_tops_signoff_fails(tmp_path, parasitics):
+    result, verdicts = flat(tmp_path, parasitics, CASES / "gates_prec_top.sdc", "--reference", tmp_path / "none",
+                            "--modes", "func", "--corners", "SS")
+    assert result.returncode == 1, result.stdout
+    assert verdicts == {"func SS": "FAIL"}, result.stdout
+    assert "effective.sdc" in result.stdout
+
+
+def test_two_reference_registers_of_one_clock_fail(tmp_path, parasitics):
+    text = REFERENCE_LINES + REFERENCE_LINES.replace("in_ready_reg", "ifft_valid_reg")
+    folder = reference_folder(tmp_path / "two", text)
+    result, verdicts = flat(tmp_path, parasitics, CASES / "gates_prec_top.sdc", "--reference", folder,
+                            "--modes", "func", "--corners", "SS")
+    assert result.returncode == 1, result.stdout
+    assert verdicts == {"func SS": "FAIL"}, result.stdout
+    assert "no single reference register" in result.stdout
