@@ -205,6 +205,58 @@ proc balance_clock {groups cell update} {
   eval $update
 }
 
+# On extracted wires, padding buffers in a chain did not each add the delay
+# measured on the first: the reduced outline's taps came out up to 25 ps
+# past the target. Here each round adds, to each group more than half a
+# buffer short of the target, as many buffers as fit whole into its gap
+# (at least one), and measures again, so that no group passes the target by
+# more than half a buffer.
+proc balance_clock_rounds {groups cell update rounds} {
+  set target -Inf
+  foreach group $groups {
+    lassign $group name root pins offset
+    set target [expr {max($target, [mean_arrival $pins ss] + $offset)}]
+  }
+  set roots [dict create]
+  foreach group $groups {
+    dict set roots [lindex $group 0] [lindex $group 1]
+  }
+  set step {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set added 0
+    foreach group $groups {
+      lassign $group name root pins offset
+      set arrival [expr {[mean_arrival $pins ss] + $offset}]
+      if {$step eq {}} {
+        # The first group short of the target measures one buffer's delay
+        if {$arrival >= $target - 5.0} {
+          continue
+        }
+        dict set roots $name [pad_chain $name [dict get $roots $name] 1 $cell]
+        eval $update
+        set step [expr {[mean_arrival $pins ss] + $offset - $arrival}]
+        puts [format "balance: target %.1f ps at SS, one %s adds %.1f ps" $target $cell $step]
+        if {$step <= 0} {
+          error "a padding buffer did not delay $name"
+        }
+        incr added
+        continue
+      }
+      set gap [expr {$target - $arrival}]
+      if {$gap > $step / 2} {
+        set count [expr {max(1, int(floor($gap / $step)))}]
+        dict set roots $name [pad_chain $name [dict get $roots $name] $count $cell]
+        incr added $count
+      }
+    }
+    if {!$added} {
+      break
+    }
+    eval $update
+    puts "balance: round $round added $added buffers"
+  }
+}
+
 # ============================================================================
 # Reports
 # ============================================================================

@@ -79,7 +79,7 @@ if {$::env(TOP_ECO_CLOCK_BALANCE)} {
       }
     }
   }
-  balance_clock [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) update_extracted
+  balance_clock_rounds [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) update_extracted 4
   set pads 0
   foreach inst [$block getInsts] {
     if {![dict exists $footprints [$inst getName]]} {
