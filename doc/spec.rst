@@ -937,10 +937,16 @@ slice keeps at least 5 ps of hold margin inside, because flat hold has come
 out a few picoseconds worse than the slice alone.
 
 The slice's timing views give every pin's setup and hold check as a table
-over the input transition, from 10 to 480 ps. Every slice pin sees less than
-the 320 ps slew limit at the top, so the table spans all that the top can
-legally present, and the views' output delays are tabled over loads to
-184 fF. The clock pin takes 30 ps, the worst slew of the top's tree at SS
+over the input transition, from 10 to 480 ps, and every input pin the
+kit's 320 ps slew limit, so that the top's repair and sign-off hold each
+slice pin within the table. The timing model itself sets no limit at its
+pins: in signoff-full-1 the top drove ``u_slice_5/tbl_data[7]`` at 870 ps,
+beyond the table, and flat timing read that pin 31 ps worse than the views
+(``runs/boundary-2.rst``). The views' output delays are tabled over loads to
+184 fF. They are the delays of the latest path without derate, which the
+top would also take for hold, where flat timing found the earliest path up
+to 15% shorter (160 ps against 188 ps at FF, on ``ret_data[21]``). The top's
+constraints therefore give the slice models an early derate of 0.85. The clock pin takes 30 ps, the worst slew of the top's tree at SS
 (32.8 ps in top-eco-3). A model written at a single transition had given the
 setup of a ``tbl_data`` pin as 5 ps where 320 ps of input slew makes it
 79 ps.
