@@ -166,10 +166,16 @@ proc scan_reorder {block groups clock_ports no_end} {
         error "scan_reorder: chain $chain has no ports"
       }
 
-      # The tail is the last buffer before the port, or the port itself
+      # The tail is the last buffer before the port, or the port itself. A
+      # buffer counts only where the port is the only load of its output:
+      # placement's repair had hung a functional load (load_slew10232) on the
+      # port's net of the base outline's chain 16 in signoff-full-2, and
+      # moving that net to the new last flop changed the logic. Where the
+      # net has other loads, the port alone moves and the net keeps them.
       set tail $out_port
-      set driver [[$out_port getNet] getFirstOutput]
-      if {$driver ne "NULL" && [scan_buffer [$driver getInst]]} {
+      set port_net [$out_port getNet]
+      set driver [$port_net getFirstOutput]
+      if {$driver ne "NULL" && [scan_buffer [$driver getInst]] && [llength [$port_net getITerms]] == 1} {
         set tail [[$driver getInst] findITerm A]
       }
 
@@ -314,6 +320,11 @@ proc scan_reorder {block groups clock_ports no_end} {
       $tail disconnect
       $tail connect $previous
       lappend old_nets $old
+      # A net left with the port's name but no port would clash with it in
+      # the netlist
+      if {[$old getName] eq [$tail getName]} {
+        $old rename "[$old getName]_function"
+      }
       puts [format "scan reorder: chain %s, %d flops, first %s, last %s" $chain [llength $piece] \
         [[lindex $piece 0] getName] [[lindex $piece end] getName]]
     }
