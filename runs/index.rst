@@ -217,6 +217,42 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 3,633
      - 23,902 placed
+   * - eco-clock-1 (reduced, one count a group)
+     - ECO route on signoff-full-1's database
+     - -32.4
+     -
+     - -10.1 (SS)
+     - 0
+     - 0
+     -
+     -
+   * - signoff-full-2 (slice)
+     - sign-off, SIGNOFF PASS
+     - +30.8
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,633
+     - 23,903 placed
+   * - signoff-full-2 (top, base)
+     - sign-off, FAIL on function (scan reorder)
+     - +13.1
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 5,556
+     - 37,971 placed
+   * - signoff-full-2 (top, reduced)
+     - sign-off, all figures met
+     - +44.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 5,559
+     - 38,022 placed
 
 2 Records
 =========
@@ -438,4 +474,9 @@ tool's lines, the cause, the fix and the figures before and after:
 buffers, with scan-order-2 and scan-order-3), ``top-slew-1.rst`` (slew of
 the top's spine nets), ``port-skew-1.rst`` (clock arrival at the top's port
 registers) and ``signoff-full-1.rst`` (the first ``make signoff`` from a
-clean checkout, with its results).
+clean checkout, with its results). The second round is recorded in
+``boundary-2.rst`` (slice pin slew, the models' output delays for hold and
+the flat port reference), ``eco-clock-1.rst`` (the top's clock after
+routing, fitted wire capacitance and the slew round) and
+``signoff-full-2.rst`` (the second ``make signoff``, with the base
+outline's scan-reorder fault).

@@ -16,68 +16,78 @@ reduced-outline revision.
 
 ![Routed top, base outline](doc/images/prec_top_route.png)
 
-The picture shows the routed top of run `signoff-full-1` (base outline):
+The picture shows the routed top of run `signoff-full-2` (base outline):
 row 2 of slices at the top, row 1 at the bottom, the spine between them, and
 the notch at the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit f3d261c,
-with two later assertion-only changes to the slice whose reasons their
-commits name (see the specification, section 13); neither changes the
-netlist.
+The design is **not signed off** as a whole. The RTL is frozen at commit
+f3d261c, with two later assertion-only changes to the slice whose reasons
+their commits name (see the specification, section 13); neither changes
+the netlist.
 
-The first `make signoff` from a clean checkout (`signoff-full-1`, commit
-a0c3e80, `runs/signoff-full-1.rst`) rebuilt the slice and signed it off
-(SIGNOFF PASS, 28 checks, setup +29.3 ps, hold +9.1 ps at FF). Both builds
-of the top stopped in that run, the reduced outline on overflow in its first
-global route and the base outline in its ECO, and each was resumed from the
-stage that stopped after a fix (commits c05826e and 0499c1c). The figures of
-the top below come from those resumed builds and their whole sign-off runs:
+The second `make signoff` from a clean checkout (`signoff-full-2`, commit
+a6346b6, `runs/signoff-full-2.rst`) built every level without a stop:
 
-- prec_top base: SIGNOFF FAIL, 27 checks passed; setup misses by 1.0 ps at
-  one endpoint, and the port registers lie 54.9 ps from the mean clock
-  arrival against 50 ps.
-- prec_top reduced: SIGNOFF FAIL, 27 checks passed; setup misses by 35.1 ps
-  at 79 endpoints, and 33 pins exceed the 320 ps slew limit (up to
-  369.6 ps).
+- prec_slice: **SIGNOFF PASS**, 28 checks; setup +30.8 ps, hold +6.7 ps
+  (FF).
+- prec_top reduced: every timing, clock and slew figure met its bar (setup
+  +44.3 ps, hold +3.8 ps, port registers 31.6 ps from the mean, no slew
+  over the limit, IR drop 0.78%); the checks slack and electrical failed
+  only because their pending rows had nothing left to cover. A sign-off run of the same
+  databases with those rows removed is recorded below when it ends.
+- prec_top base: SIGNOFF FAIL on function. Timing, clocks and slews met
+  their bars (setup +13.1 ps, hold +7.0 ps, port registers 18.9 ps from the
+  mean), but one register's next state differs from the synthesised
+  netlist, and every gate-level test fails. The top's scan reorder had moved
+  a functional load together with a chain's output port to another flop.
+  The stage is fixed (commit 2832f4a); the base outline is still to be
+  rebuilt from its tree stage with it.
 
-Both misses trace to the top's clock after routing, whose spread grew from
-51 ps on placement's estimates to 85 ps (base). A single `make signoff`
-with SIGNOFF PASS at every level is therefore still open.
+The project's own scripts on the same run: flat timing passes at every
+mode and corner on both outlines (setup +13.1 and +30.8 ps, hold +6.8 and
++5.1 ps), scan shift and the four-state simulation pass on the slice and
+both outlines, the pin comparison of the revisions passes, and the targets
+pass on the reduced outline and fail on the base outline only for its
+missing IR figure.
 
-Closure work of this run, with a record for each class in `runs/`:
+Closure work since `signoff-full-1`, each with its record in `runs/`:
 
-- Slice boundary: the slice's hold repair no longer puts delay cells between
-  a pin and its input buffer, the minimum input delay is derived from the
-  top, and the slice's timing views table each pin's checks over the input
-  slew that the top presents (`slice-boundary-1`).
-- Scan chains are reordered by clock leaf after the tree, at both levels
-  (`scan-order-1`). In the full run the slice kept 3,759 hold delay cells
-  against 4,195; a later flow change (route stage at 10 ps, a hold round on
-  the extracted wires) brings that to 640 with +6.5 ps of hold
-  (`scan-order-3`), and takes effect in the next full run.
-- Top slew: the base outline passes the electrical check, against 10 pins
-  over the limit in top-signoff-2; the reduced outline still has 33
-  (`top-slew-1`).
-- Port register skew: the reduced outline passes at 32.8 ps (54.4 ps
-  before); the base outline is at 54.9 ps, which needs the clock nets
-  routed first (`port-skew-1`).
+- The slice views give every input pin the 320 ps slew limit, which the
+  top had exceeded at slice pins (870 ps) without any check seeing it; the
+  top's constraints give the slice models an early derate of 0.85, since a
+  model's output delay is that of its latest path; flat timing takes the
+  port budgets' reference registers from the top's own sign-off
+  (`boundary-2`).
+- The top's global-route estimates take each layer's capacitance fitted to
+  a routed top; the ECO pads the clock's taps and slice branches again on
+  the extracted wires; the post-route slew round also splits nets of
+  several loads (`eco-clock-1`).
+- Scan chains are reordered by clock leaf at both levels (`scan-order-1`);
+  the slice keeps 641 hold delay cells (4,195 before).
 
-The top's own logic is 29,909 cells (`top-signoff-2`), about 1.9 times its
-original estimate of 16,000. The difference is in the dispatch FIFOs. Each
-slice's FIFO holds eight 36-bit entries behind its `disp_` bus and takes up
-to four writes a cycle. The specification now plans the top at about 30,000
-cells (section 12). The synthesised top passes the sign-off size check, and
-the block as a whole holds 202,533 logic cells against its estimate of
-about 208,000.
+The top's own logic is 29,909 cells, about 1.9 times its original estimate
+of 16,000. The difference is in the dispatch FIFOs. Each slice's FIFO holds
+eight 36-bit entries behind its `disp_` bus and takes up to four writes a
+cycle. The specification now plans the top at about 30,000 cells (section
+12). The synthesised top passes the sign-off size check, and the block as a
+whole holds 202,533 logic cells against its estimate of about 208,000.
 
-Every open item stands in `signoff/pending` with its figure.
+Open: the base outline's rebuild with the fixed scan reorder; the slice's
+routed utilisation is 51.0% against the planned 53% and its outline was not
+resized; the hand-off views are from pre-closure databases; release 1.0 is
+not declared. Every open sign-off item stands in `signoff/pending` with its
+figure.
 
 ![Routed slice](doc/images/prec_slice_route.png)
 
-The picture shows the routed slice of `signoff-full-1`, with its five SRAMs
+The picture shows the routed slice of `signoff-full-2`, with its five SRAMs
 along the south edge and its pins on the north edge.
+
+![Routed top, reduced outline](doc/images/prec_top_reduced_route.png)
+
+The picture shows the routed top of `signoff-full-2`, reduced outline.
 
 ## Targets and results
 
@@ -86,36 +96,30 @@ Each figure names the run that produced it; `runs/index.rst` and
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +29.3 ps; top -1.0 ps at 1 endpoint (base), -35.1 ps at 79 (reduced) on the slice views; flat -1.0 ps (base, the same top path) | `signoff-full-1` |
-| Hold at FF and SS | no violation | slice +9.1 ps (FF); top +10.6 ps (base), +14.5 ps (reduced), worst over modes and corners; flat -10.8 ps at 98 top input registers (base, FF) | `signoff-full-1` |
-| Slew | at most 320 ps at every corner | slice and top base: no pin over; top reduced: 33 pins at SS, up to 369.6 ps | `signoff-full-1` |
-| Cells per slice | about 24,000 | 21,578 logic cells, 27,021 placed (23,902 placed in `scan-order-3`, not yet signed off) | `signoff-full-1` |
-| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 36,428 placed (base), 36,200 (reduced) | `signoff-full-1` |
-| Cells in the block | about 208,000 | 202,533 logic cells over both levels | `top-signoff-2` |
-| SRAMs | 40 | 40 placed, 5 in each slice | `signoff-full-1` |
-| Slice utilisation | 53% routed | 52.48% | `signoff-full-1` |
-| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `signoff-full-1` |
-| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `signoff-full-1` |
-| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere; 434 kept pins unchanged between the revisions | `signoff-full-1` |
-| SLVT share | at most 28% | slice 0 of 27,021 cells; top 25 of 36,428 (base), 45 of 36,200 (reduced) | `signoff-full-1` |
-| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.45%; top 1.04% (base), 0.57% (reduced) | `signoff-full-1` |
+| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +30.8 ps; top +13.1 ps (base), +44.3 ps (reduced) on the slice views; flat +13.1 ps (base), +30.8 ps (reduced) | `signoff-full-2` |
+| Hold at FF and SS | no violation | slice +6.7 ps (FF); top +7.0 ps (base), +3.8 ps (reduced), worst over modes and corners; flat +6.8 ps (base), +5.1 ps (reduced) | `signoff-full-2` |
+| Slew | at most 320 ps at every corner | no pin over at any level; worst 279.2 ps (slice), 290.7 ps (base), 287.4 ps (reduced) at SS | `signoff-full-2` |
+| Cells per slice | about 24,000 | 21,578 logic cells, 23,903 placed | `signoff-full-2` |
+| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 37,971 placed (base), 38,022 (reduced) | `signoff-full-2` |
+| Cells in the block | about 208,000 | 202,533 logic cells over both levels, 229,195 placed (base) | `signoff-full-2` |
+| SRAMs | 40 | 40 placed, 5 in each slice | `signoff-full-2` |
+| Slice utilisation | 53% routed | 51.0% (outline not yet resized) | `signoff-full-2` |
+| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `signoff-full-2` |
+| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `signoff-full-2` |
+| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere; 434 kept pins unchanged between the revisions | `signoff-full-2` |
+| SLVT share | at most 28% | slice 0 of 23,903 cells; top 16 of 37,971 (base), 0 of 38,022 (reduced) | `signoff-full-2` |
+| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.44%; top 0.78% (reduced); base not measured (its workload fails on the final netlist) | `signoff-full-2` |
 | Read latency | at most 10 cycles | 9 cycles in every burst | bench `test=workload` |
 | Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | bench `test=workload` |
-| Clock at the top | port registers within 50 ps of the mean | latency 782.6 ps, skew 85.3 ps, port registers 54.9 ps from the mean (SS, base, over); reduced 806.4 ps, 64.2 ps and 32.8 ps | `signoff-full-1` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `top-signoff-2` |
-| Power | | slice 29.4 mW, block 254.6 mW with the SRAMs at 1.8 mW each (estimate) | `signoff-full-1` |
-| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base, top reduced | `signoff-full-1` |
+| Clock at the top | port registers within 50 ps of the mean | 18.9 ps (base), 31.6 ps (reduced) at SS; the flow's report gives a mean of 825.3 ps and a spread of 43.4 ps (base) | `signoff-full-2` |
+| Function of the final netlist | equal to the RTL | slice and reduced top: equivalence, RTL comparison and gate-level simulation pass; base top: one register differs (scan reorder fault, fixed in 2832f4a, not yet rebuilt) | `signoff-full-2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `signoff-full-2` |
+| Power | | slice 29.4 mW; block 254.4 mW (reduced, TT workload) with the SRAMs at 1.8 mW each (estimate) | `signoff-full-2` |
+| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base, top reduced | `signoff-full-2` |
 
-The own scripts ran on the netlists and parasitics of the sign-off runs of
-`signoff-full-1`: scan shift through the chains of the slice and of both
-outlines (pass), the four-state simulation of both outlines (pass), the
-targets (pass, 17 targets) and the pin comparison of the revisions (pass,
-434 kept pins unchanged). Flat timing fails on both outlines: the top's own
-setup misses, hold at FF on 88 top input-port registers whose budget flat
-counts from the mean arrival of every register, slices included, and on 10
-registers behind slice outputs (`runs/signoff-full-1.rst`, section 4).
-`signoff/pending` gives each miss with its figure. The sign-off command is
-the project's sign-off; these scripts cover only what it does not measure.
+`signoff/pending` gives each open miss with its figure. The sign-off command
+is the project's sign-off; the own scripts cover only what it does not
+measure.
 
 ## Layout of the repository
 
