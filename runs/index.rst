@@ -245,7 +245,7 @@ tree. Area is the standard-cell area without macros.
      - 5,556
      - 37,971 placed
    * - signoff-full-2 (top, reduced)
-     - sign-off, all figures met
+     - sign-off, SIGNOFF PASS (29 checks)
      - +44.3
      - 0
      - +3.8 (FF)

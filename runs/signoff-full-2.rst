@@ -152,8 +152,20 @@ The base outline has to be rebuilt from the tree stage with it; that did
 not fit into this session. The reduced outline and the slice passed
 equivalence, RTL comparison and gate-level simulation.
 
-The reduced outline's databases were signed off again, with the pending
-rows of ``signoff-full-1`` removed (commit 29ffeab), as section 3.1 gives.
+3.1 The Reduced Outline Signed Off Again
+----------------------------------------
+
+The reduced outline's databases were signed off again in the run's clone,
+fast-forwarded to commit 29ffeab (the pending rows of ``signoff-full-1``
+removed, the scan-reorder fix, which touches no sign-off input), with
+``signoff run signoff/prec_top.toml -D variant=reduced --record -j 14``:
+
+.. code-block:: text
+
+   SIGNOFF PASS prec_top-reduced: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds the figures of ``signoff-full-2`` for the slice
+and the base outline and those of this run for the reduced outline.
 
 4 Own Scripts
 =============

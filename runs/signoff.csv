@@ -3,49 +3,48 @@ prec_slice,bench_cycles_per_symbol,2066
 prec_slice,bench_read_latency_cycles,9
 prec_slice,bench_workload_end_ns,32483
 prec_slice,bench_workload_start_ns,17991
-prec_slice,cell_area_um2,3951.59
+prec_slice,cell_area_um2,3633.37
 prec_slice,core_area_um2,21081
 prec_slice,die_area_um2,21713.7
 prec_slice,excepted_endpoints,0
 prec_slice,exceptions,2
-prec_slice,hold_slack_ns,0.009061
+prec_slice,hold_slack_ns,0.006672
 prec_slice,period_ns,1
-prec_slice,power_mw,29.4109
-prec_slice,setup_slack_ns,0.029275
+prec_slice,power_mw,29.3617
+prec_slice,setup_slack_ns,0.030788
 prec_slice,synth_cells,22775
 prec_slice,timed_endpoints,17720
-prec_slice,wire_length_um,152356
+prec_slice,wire_length_um,150327
 prec_top-base,bench_cycles_per_symbol,2066
 prec_top-base,bench_read_latency_cycles,9
 prec_top-base,bench_workload_end_ns,32483
 prec_top-base,bench_workload_start_ns,17991
-prec_top-base,cell_area_um2,5235.05
+prec_top-base,cell_area_um2,5555.61
 prec_top-base,core_area_um2,260760
 prec_top-base,die_area_um2,260987
 prec_top-base,excepted_endpoints,266
 prec_top-base,exceptions,10
-prec_top-base,hold_slack_ns,0.010643
+prec_top-base,hold_slack_ns,0.006957
 prec_top-base,max_delays_ns,1
 prec_top-base,period_ns,1
-prec_top-base,power_mw,254.6
-prec_top-base,setup_slack_ns,-0.001034
+prec_top-base,setup_slack_ns,0.013138
 prec_top-base,synth_cells,33104
 prec_top-base,timed_endpoints,26390
-prec_top-base,wire_length_um,616623
+prec_top-base,wire_length_um,656004
 prec_top-reduced,bench_cycles_per_symbol,2066
 prec_top-reduced,bench_read_latency_cycles,9
 prec_top-reduced,bench_workload_end_ns,32483
 prec_top-reduced,bench_workload_start_ns,17991
-prec_top-reduced,cell_area_um2,5208.47
+prec_top-reduced,cell_area_um2,5559.37
 prec_top-reduced,core_area_um2,260760
 prec_top-reduced,die_area_um2,260987
 prec_top-reduced,excepted_endpoints,266
 prec_top-reduced,exceptions,10
-prec_top-reduced,hold_slack_ns,0.014528
+prec_top-reduced,hold_slack_ns,0.003789
 prec_top-reduced,max_delays_ns,1
 prec_top-reduced,period_ns,1
-prec_top-reduced,power_mw,254.605
-prec_top-reduced,setup_slack_ns,-0.035051
+prec_top-reduced,power_mw,254.433
+prec_top-reduced,setup_slack_ns,0.044329
 prec_top-reduced,synth_cells,33104
 prec_top-reduced,timed_endpoints,26390
-prec_top-reduced,wire_length_um,614756
+prec_top-reduced,wire_length_um,654660

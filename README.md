@@ -32,11 +32,12 @@ a6346b6, `runs/signoff-full-2.rst`) built every level without a stop:
 
 - prec_slice: **SIGNOFF PASS**, 28 checks; setup +30.8 ps, hold +6.7 ps
   (FF).
-- prec_top reduced: every timing, clock and slew figure met its bar (setup
-  +44.3 ps, hold +3.8 ps, port registers 31.6 ps from the mean, no slew
-  over the limit, IR drop 0.78%); the checks slack and electrical failed
-  only because their pending rows had nothing left to cover. A sign-off run of the same
-  databases with those rows removed is recorded below when it ends.
+- prec_top reduced: **SIGNOFF PASS**, 29 checks, on a sign-off run of the
+  run's databases with the stale pending rows removed (commit 29ffeab):
+  setup +44.3 ps, hold +3.8 ps (FF), port registers 31.6 ps from the mean,
+  no slew over the limit, IR drop 0.78%. In the run itself the checks slack
+  and electrical had failed only because those rows had nothing left to
+  cover.
 - prec_top base: SIGNOFF FAIL on function. Timing, clocks and slews met
   their bars (setup +13.1 ps, hold +7.0 ps, port registers 18.9 ps from the
   mean), but one register's next state differs from the synthesised
