@@ -117,6 +117,8 @@ setup miss is the top's own (``signoff-full-1``).
 
 - The 20-pin comparison (``scripts/boundary_compare.py``) was not run
   again on ``signoff-full-1`` after these fixes; its views and netlists
-  predate them. It is run on the next full run.
+  predate them. On ``signoff-full-2`` it put the 20 worst pins 21 to 26 ps
+  worse flat, a gap that no longer comes from slew (``signoff-full-2``,
+  section 4).
 - The model's output delays at SS are still those of the latest path; at
   SS, hold on the views had 32.8 ps to spare on the same path.
