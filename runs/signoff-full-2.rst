@@ -137,8 +137,9 @@ Scan stitching ended chain 16 on ``pin_data[255]_reg``, whose output also
 feeds logic. Placement's repair buffered that net and hung the functional
 load (``load_slew10232``) on the port's side of the buffer ``wire10233``.
 The reorder then took ``wire10233``'s input as the chain's tail and moved it,
-with the functional load behind it, to the new last flop. In
-``signoff-full-1`` placement's repair had put no load there. Commit
+with the functional load behind it, to the new last flop.
+``signoff-full-1`` passed equivalence with the same stage, so no load stood
+there in that run. Commit
 2832f4a takes a port buffer as the tail only where the port is the only
 load of its net, and otherwise moves the port alone. The fixed stage, run on
 the base outline's ``5_1_clock.odb``, leaves ``_55427_`` on
