@@ -479,4 +479,5 @@ clean checkout, with its results). The second round is recorded in
 the flat port reference), ``eco-clock-1.rst`` (the top's clock after
 routing, fitted wire capacitance and the slew round) and
 ``signoff-full-2.rst`` (the second ``make signoff``, with the base
-outline's scan-reorder fault).
+outline's scan-reorder fault). ``boundary-3.rst`` measures the share of the
+OCV derate in the gap between the slice's views and flat timing.

@@ -31,6 +31,12 @@ source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Diagnosis only (--no-derate): every derate taken off in both sessions, to
+# show how much of a difference the OCV derates make
+if {$::env(BOUNDARY_NO_DERATE)} {
+  unset_timing_derate
+  puts "BOUNDARY derates reset"
+}
 
 # ============================================================================
 # Slack at each slice input

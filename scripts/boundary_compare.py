@@ -20,6 +20,8 @@ parser.add_argument("--count", type=int, default=20, help="worst slice pins comp
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
 parser.add_argument("--out", help="work folder")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--no-derate", action="store_true",
+                    help="diagnosis: take every timing derate off in both sessions")
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 
@@ -57,6 +59,7 @@ for mode in ("views", "flat"):
         "SIGNOFF_CORNER": corner,
         "SIGNOFF_ROLE": roles[corner],
         "BOUNDARY_MODE": mode,
+        "BOUNDARY_NO_DERATE": "1" if arguments.no_derate else "0",
         "FLAT_LIBERTY": " ".join(kit + ([str(view)] if mode == "views" else [])),
         "FLAT_SLICE_NETLIST": str(slice_netlist),
         "FLAT_TOP_NETLIST": str(top_netlist),
@@ -70,6 +73,8 @@ for mode in ("views", "flat"):
                                 folder / f"{mode}.log", arguments.timeout, cwd=ROOT)
     except CannotRun as error:
         sys.exit(f"boundary_compare: FAIL, {mode} session: {str(error).splitlines()[0]}")
+    if arguments.no_derate and not re.search(r"^BOUNDARY derates reset$", text, re.M):
+        sys.exit(f"boundary_compare: FAIL, the {mode} session did not take the derates off")
     found = dict(re.findall(r"^BOUNDARY pin (\S+) (\S+)$", text, re.M))
     if not found or not re.search(r"^BOUNDARY slices 8$", text, re.M):
         sys.exit(f"boundary_compare: FAIL, the {mode} session gave no slice pins, see {folder / (mode + '.log')}")
