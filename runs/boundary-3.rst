@@ -59,10 +59,23 @@ Without derates the gap is 5.6 ps on every one of the 20 pins, against 21.0
 to 25.9 ps with them. So 15 to 20 ps of the gap is the OCV derate: flat, the
 path behind a slice pin takes the late derate and the slice's clock
 insertion the early one, while the views' setup values are written without
-either. The 5.6 ps that remain are the same on every pin, which points to
-the clock side of the check (the slice's insertion at the clock slew that
-the views assume, against the slew that the top's tree brings); that part
-was not traced further.
+either. The 5.6 ps that remain are the same on every pin. The path reports of
+``u_slice_4/desc_perm[4]`` without derates (one ``sta`` session each way,
+``report_checks -format full_clock_expanded``) split them as follows:
+
+.. code-block:: text
+
+   views: u_slice_4/core_clk (prec_slice)       clock at the pin   1582.7
+          library setup time                    -23.5              required 1537.0
+   flat:  u_slice_4/clkbuf_regs_0_core_clk/A    clock              1587.6
+          pin to D 201.3, buffer to CLK 187.0, library setup 19.6  required 1531.5
+
+Flat, the capture clock reaches the slice's first clock buffer 4.9 ps later
+than it reaches the pin on the views, but the check behind the pin (data
+path from the pin, less the clock path from that buffer, plus the flop's
+setup) comes to 33.9 ps against the model's 23.5 ps. Which part of the
+slice-alone session (the clock port's assumed slew, its ideal driver on
+the pin's wire, or the input tables) makes up those 10.4 ps was not traced.
 
 Flat timing, which the project runs for this reason, passes at every mode
 and corner on both outlines (``signoff-full-2``). The views still read the
