@@ -197,6 +197,12 @@ if {$kind eq "model"} {
       set value [format %.1f [expr {$value + $shift * [dict get $reference ${clock}_$side]}]]
       set line "set_${direction}_delay $value -clock \[get_clocks \{$clock\}\]$options$ports"
     }
+    # A derate on the block's own instances (the slice models' early
+    # derate) names cells that the model holds inside, and that the chip
+    # has no copy of
+    if {[regexp {^set_timing_derate .*\[get_cells } $line]} {
+      continue
+    }
     if {![string match current_design* $line]} {
       lappend lines $line
     }
