@@ -253,6 +253,33 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 5,559
      - 38,022 placed
+   * - signoff-full-3 (slice)
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +30.8
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,633
+     - 23,903 placed
+   * - signoff-full-3 (top, base)
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +17.8
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 5,551
+     - 37,907 placed
+   * - signoff-full-3 (top, reduced)
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +44.3
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 5,559
+     - 38,022 placed
 
 2 Records
 =========
@@ -480,4 +507,7 @@ the flat port reference), ``eco-clock-1.rst`` (the top's clock after
 routing, fitted wire capacitance and the slew round) and
 ``signoff-full-2.rst`` (the second ``make signoff``, with the base
 outline's scan-reorder fault). ``boundary-3.rst`` measures the share of the
-OCV derate in the gap between the slice's views and flat timing.
+OCV derate in the gap between the slice's views and flat timing. ``signoff-full-3.rst`` holds the third ``make signoff``,
+which signed off every level and revision, and the release bars on its
+databases (``release-1``); ``handoff-2.rst`` the hand-off views built from
+them.

@@ -14,113 +14,103 @@ each) sit under a top (`prec_top`) on an L-shaped outline, whose north-east
 notch holds the IFFT engine. The block is delivered in a base and a
 reduced-outline revision.
 
-![Routed top, base outline](doc/images/prec_top_route.png)
+<img src="doc/images/prec_top_route.png" alt="Routed top, base outline" width="560">
 
-The picture shows the routed top of run `signoff-full-2` (base outline):
-row 2 of slices at the top, row 1 at the bottom, the spine between them, and
-the notch at the north-east corner.
+The routed top of run `signoff-full-3` (base outline): row 2 of slices at
+the top, row 1 at the bottom, the spine between them, and the notch for the
+IFFT engine at the north-east corner.
 
-## Status
+## Release 1.0
 
-The design is **not signed off** as a whole. The RTL is frozen at commit
-f3d261c, with two later assertion-only changes to the slice whose reasons
-their commits name (see the specification, section 13); neither changes
-the netlist.
+Release 1.0 is signed off. One `make signoff` from a clean checkout of
+commit c8c62be (run `signoff-full-3`, `runs/signoff-full-3.rst`) built the
+slice and both outlines of the top to GDS and gave
 
-The second `make signoff` from a clean checkout (`signoff-full-2`, commit
-a6346b6, `runs/signoff-full-2.rst`) built every level without a stop:
+    SIGNOFF PASS prec_slice: 28 passed
+    SIGNOFF PASS prec_top-base: 29 passed
+    SIGNOFF PASS prec_top-reduced: 29 passed
 
-- prec_slice: **SIGNOFF PASS**, 28 checks; setup +30.8 ps, hold +6.7 ps
-  (FF).
-- prec_top reduced: **SIGNOFF PASS**, 29 checks, on a sign-off run of the
-  run's databases with the stale pending rows removed (commit 29ffeab):
-  setup +44.3 ps, hold +3.8 ps (FF), port registers 31.6 ps from the mean,
-  no slew over the limit, IR drop 0.78%. In the run itself the checks slack
-  and electrical had failed only because those rows had nothing left to
-  cover.
-- prec_top base: SIGNOFF FAIL on function. Timing, clocks and slews met
-  their bars (setup +13.1 ps, hold +7.0 ps, port registers 18.9 ps from the
-  mean), but one register's next state differs from the synthesised
-  netlist, and every gate-level test fails. The top's scan reorder had moved
-  a functional load together with a chain's output port to another flop.
-  The stage is fixed (commit 2832f4a); the base outline is still to be
-  rebuilt from its tree stage with it.
-
-The project's own scripts on the same run: flat timing passes at every
-mode and corner on both outlines (setup +13.1 and +30.8 ps, hold +6.8 and
-+5.1 ps), scan shift and the four-state simulation pass on the slice and
-both outlines, the pin comparison of the revisions passes, and the targets
-pass on the reduced outline and fail on the base outline only for its
-missing IR figure.
-
-Closure work since `signoff-full-1`, each with its record in `runs/`:
-
-- The slice views give every input pin the 320 ps slew limit, which the
-  top had exceeded at slice pins (870 ps) without any check seeing it; the
-  top's constraints give the slice models an early derate of 0.85, since a
-  model's output delay is that of its latest path; flat timing takes the
-  port budgets' reference registers from the top's own sign-off
-  (`boundary-2`).
-- The top's global-route estimates take each layer's capacitance fitted to
-  a routed top; the ECO pads the clock's taps and slice branches again on
-  the extracted wires; the post-route slew round also splits nets of
-  several loads (`eco-clock-1`).
-- Scan chains are reordered by clock leaf at both levels (`scan-order-1`);
-  the slice keeps 641 hold delay cells (4,195 before).
-
-The top's own logic is 29,909 cells, about 1.9 times its original estimate
-of 16,000. The difference is in the dispatch FIFOs. Each slice's FIFO holds
-eight 36-bit entries behind its `disp_` bus and takes up to four writes a
-cycle. The specification now plans the top at about 30,000 cells (section
-12). The synthesised top passes the sign-off size check, and the block as a
-whole holds 202,533 logic cells against its estimate of about 208,000.
-
-Open: the base outline's rebuild with the fixed scan reorder; the slice's
-routed utilisation is 51.0% against the planned 53% and its outline was not
-resized; the hand-off views are from pre-closure databases; release 1.0 is
-not declared. Every open sign-off item stands in `signoff/pending` with its
-figure.
-
-![Routed slice](doc/images/prec_slice_route.png)
-
-The picture shows the routed slice of `signoff-full-2`, with its five SRAMs
-along the south edge and its pins on the north edge.
-
-![Routed top, reduced outline](doc/images/prec_top_reduced_route.png)
-
-The picture shows the routed top of `signoff-full-2`, reduced outline.
+and the project's own scripts all passed. The release bars (`signoff run
+--release`) on the same databases gave SIGNOFF PASS on every level and
+revision (run `release-1`). The release notes (`doc/release.rst`) list the
+deliverables, the verdicts and every open item with its figure; the
+integration notes (`doc/integration.rst`) give chip integration what it
+needs. The RTL is frozen at commit f3d261c, with two later assertion-only
+changes to the slice (Specification, section 13).
 
 ## Targets and results
 
-Each figure names the run that produced it; `runs/index.rst` and
-`runs/top_backend.rst` hold the runs.
+Every figure below is from `signoff-full-3` at commit c8c62be unless the
+row says otherwise; `runs/index.rst` lists the runs and `runs/signoff.csv`
+holds the sign-off figures.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +30.8 ps; top +13.1 ps (base), +44.3 ps (reduced) on the slice views; flat +13.1 ps (base), +30.8 ps (reduced) | `signoff-full-2` |
-| Hold at FF and SS | no violation | slice +6.7 ps (FF); top +7.0 ps (base), +3.8 ps (reduced), worst over modes and corners; flat +6.8 ps (base), +5.1 ps (reduced) | `signoff-full-2` |
-| Slew | at most 320 ps at every corner | no pin over at any level; worst 279.2 ps (slice), 290.7 ps (base), 287.4 ps (reduced) at SS | `signoff-full-2` |
-| Cells per slice | about 24,000 | 21,578 logic cells, 23,903 placed | `signoff-full-2` |
-| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 37,971 placed (base), 38,022 (reduced) | `signoff-full-2` |
-| Cells in the block | about 208,000 | 202,533 logic cells over both levels, 229,195 placed (base) | `signoff-full-2` |
-| SRAMs | 40 | 40 placed, 5 in each slice | `signoff-full-2` |
-| Slice utilisation | 53% routed | 51.0% (outline not yet resized) | `signoff-full-2` |
-| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `signoff-full-2` |
-| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `signoff-full-2` |
-| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere; 434 kept pins unchanged between the revisions | `signoff-full-2` |
-| SLVT share | at most 28% | slice 0 of 23,903 cells; top 16 of 37,971 (base), 0 of 38,022 (reduced) | `signoff-full-2` |
-| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.44%; top 0.78% (reduced); base not measured (its workload fails on the final netlist) | `signoff-full-2` |
-| Read latency | at most 10 cycles | 9 cycles in every burst | bench `test=workload` |
-| Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | bench `test=workload` |
-| Clock at the top | port registers within 50 ps of the mean | 18.9 ps (base), 31.6 ps (reduced) at SS; the flow's report gives a mean of 825.3 ps and a spread of 43.4 ps (base) | `signoff-full-2` |
-| Function of the final netlist | equal to the RTL | slice and reduced top: equivalence, RTL comparison and gate-level simulation pass; base top: one register differs (scan reorder fault, fixed in 2832f4a, not yet rebuilt) | `signoff-full-2` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, four unreachable points excluded | `signoff-full-2` |
-| Power | | slice 29.4 mW; block 254.4 mW (reduced, TT workload) with the SRAMs at 1.8 mW each (estimate) | `signoff-full-2` |
-| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base, top reduced | `signoff-full-2` |
+| Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +30.8 ps; top +17.8 ps (base), +44.3 ps (reduced) on the slice views; flat +17.8 ps (base), +30.8 ps (reduced) | `signoff-full-3`, c8c62be |
+| Hold at FF and SS | no violation | slice +6.7 ps (FF); top +7.0 ps (base), +3.8 ps (reduced), worst over modes and corners; flat +6.8 ps (base), +5.1 ps (reduced) | `signoff-full-3`, c8c62be |
+| Slew | at most 320 ps at every corner | no pin over at any level; worst 279.2 ps (slice), 282.2 ps (base), 287.4 ps (reduced) at SS | `signoff-full-3`, c8c62be |
+| Clock at the top | port registers within 50 ps of the mean | 18.5 ps (base), 31.6 ps (reduced) at SS; mean arrival 835.9 ps (base), 840.2 ps (reduced) | `signoff-full-3`, c8c62be |
+| Function of the final netlist | equal to the RTL | equivalence, RTL comparison and gate-level simulation pass at every level and revision | `signoff-full-3`, c8c62be |
+| Read latency | at most 10 cycles | 9 cycles in every burst | `signoff-full-3` (bench `test=workload`), c8c62be |
+| Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | `signoff-full-3` (bench `test=workload`), c8c62be |
+| Cells per slice | about 24,000 | 21,578 logic cells, 23,903 placed | `signoff-full-3`, c8c62be |
+| Cells at the top | about 30,000 (16,000 first estimated) | 29,909 logic cells; 37,907 placed (base), 38,022 (reduced) | `signoff-full-3`, c8c62be |
+| Cells in the block | about 208,000 | 202,533 logic cells over both levels, 229,131 placed (base) | `signoff-full-3`, c8c62be |
+| SRAMs | 40 | 40 placed, 5 in each slice | `signoff-full-3`, c8c62be |
+| Slice utilisation | 53% routed | 51.0% (outline not resized, open) | `signoff-full-3`, c8c62be |
+| Channels between slices | at most 12 um | 11.664 um (base), 6.480 to 11.664 um (reduced) | `signoff-full-3`, c8c62be |
+| Notch | about a fifth | 18.13% (base), 18.73% (reduced) | `signoff-full-3`, c8c62be |
+| Pin edges | west, notch edge, south | 293 west, 273 on the notch edge, 141 south, none elsewhere; 434 kept pins unchanged between the revisions | `signoff-full-3`, c8c62be |
+| SLVT share | at most 28% | slice 0 of 23,903 cells; top 3 of 37,907 (base), 0 of 38,022 (reduced) | `signoff-full-3`, c8c62be |
+| Static IR drop | 3% over the levels, 1.5% at the top | slice 0.44%; top 0.73% (base), 0.78% (reduced) | `signoff-full-3`, c8c62be |
+| Power | | slice 29.4 mW; block 254.4 mW (base), 254.4 mW (reduced), TT workload, SRAMs at 1.8 mW each (estimate) | `signoff-full-3`, c8c62be |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, with the unreachable points excluded by reason | `signoff-full-3`, c8c62be |
+| DRC and LVS | clean beyond a stock block's classes | 0 violations, LVS clean: slice, top base, top reduced | `signoff-full-3`, c8c62be |
 
-`signoff/pending` gives each open miss with its figure. The sign-off command
-is the project's sign-off; the own scripts cover only what it does not
-measure.
+The top's own logic is 29,909 cells, about 1.9 times its original estimate
+of 16,000. The difference is in the dispatch FIFOs: each slice's FIFO holds
+eight 36-bit entries behind its `disp_` bus and takes up to four writes a
+cycle. The specification now plans the top at about 30,000 cells (section
+12). The block as a whole holds 202,533 logic cells against its estimate of
+about 208,000.
+
+## Status
+
+Closed: SIGNOFF PASS on `prec_slice` and on both outlines of `prec_top` in
+one `make signoff` from a clean checkout, with the release bars met too;
+flat timing passes at every mode and corner on both outlines; scan shift
+through every chain, the four-state simulation, the targets and the pin
+comparison of the revisions pass; the hand-off views of both revisions are
+built and read back (`handoff-2`).
+
+Open, each with its figure in `doc/release.rst`:
+
+- The slice's views read its pins up to 26 ps more optimistic than flat
+  timing (bar 5 ps). Without the OCV derates the gap is 5.6 ps on every pin
+  (`boundary-3`): the views' checks are written without derates. Flat
+  timing, which the project runs for this reason, passes.
+- The slice's routed utilisation is 51.0% against the planned 53%; its
+  outline was not resized.
+- Hold margin: the reduced outline ends at +3.8 ps at FF, under the flow's
+  own target of 5 ps (the bar is 0).
+- The top's timing models read the ports more optimistically than its
+  netlist, since they are written without the OCV derate inside the block
+  (`handoff-2`).
+
+`signoff/pending` is empty.
+
+## Handed over
+
+`make handoff TOP_REVISION=base` (or `reduced`) writes, for each revision,
+the GDS of the top with the slices merged in, a LEF abstract that describes
+the L, Liberty models in func mode at SS, TT and FF and in shift mode at SS
+and FF, the final netlists of top and slice, their SPEF under each corner's
+name, the flat SDC of each mode and the pin list. The pin lists are
+committed as `doc/pins_base.csv` and `doc/pins_reduced.csv`. The views and
+their read-back are listed in the integration notes, section 6.
+
+Two more pictures, of the routed slice and of the reduced outline, are in
+`doc/images/`.
 
 ## Layout of the repository
 
@@ -168,3 +158,9 @@ and ends with a summary (`build/own_checks/signoff/summary.txt`). It takes
 several hours. `make slice`, `make final-top TOP_REVISION=base` (or
 `reduced`) build single levels; `THREADS` sets the thread count (8 by
 default), and a run repeats exactly only at the same count.
+
+    make handoff TOP_REVISION=base
+
+writes the hand-off views of a revision from its final files to
+`build/handoff/base/` and reads each of them back in OpenROAD; `make
+pin-list` copies the revision's pin list into `doc/`.
