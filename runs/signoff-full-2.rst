@@ -2,9 +2,9 @@
 .. signoff-full-2.rst    Second make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
-========================================
+==========================================
 Second Full Sign-Off from a Clean Checkout
-========================================
+==========================================
 
 1 Run
 =====

@@ -2,16 +2,17 @@
 .. signoff-full-3.rst    Third make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
-=======================================
+=========================================
 Third Full Sign-Off from a Clean Checkout
-=======================================
+=========================================
 
 1 Run
 =====
 
 ``make signoff THREADS=8`` ran on a fresh clone of commit c8c62be with
 ``build/`` linked to an empty folder under ``/var/cache``, from 16:14 to
-20:17 (4 hours 3 minutes). No stage was restarted and the clone was not changed during the run.
+20:17 (4 hours 3 minutes). No stage was restarted and the clone was not
+changed during the run.
 
 Against ``signoff-full-2`` (commit a6346b6) the run carries the fixed scan
 reorder of commit 2832f4a: a chain's tail is the port buffer only where the
