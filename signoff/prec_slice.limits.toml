@@ -28,7 +28,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at RTL freeze: the slice at 53% utilisation, routed
+# Outline: the slice at 53% utilisation, routed, with room for the routed
+# cell area to grow by about 4%
 [[goal]]
 figure = "die_area_um2"
-max = 21800
+max = 21200

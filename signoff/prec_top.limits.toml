@@ -70,7 +70,8 @@ load_ff = 10.0
 figure = "bench_cycles_per_symbol"
 max = 2100
 
-# Outline at RTL freeze: bounding rectangle of the L, both revisions
+# Outline: bounding rectangle of the L around slices at 53% utilisation,
+# both revisions
 [[goal]]
 figure = "die_area_um2"
-max = 262000
+max = 256000
