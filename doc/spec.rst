@@ -1038,24 +1038,40 @@ synthesis of the slice then gives 22,800 cells, 4,065 of them flip-flops.
 
 The slice outline is derived from the synthesised netlist. The 53%
 utilisation holds for the routed slice, scan flip-flops, hold buffers, tree
-and taps included (design review R9). The floorplan stage therefore adds to
-the synthesised cell area the exact area that the scan twins add
-(0.073 um² per flip-flop, an SDFH cell being 0.27 um wider than its plain
-twin) and a growth of 15% for repair, the clock tree and hold buffers, adds
+and taps included (design review R9), within a band of 0.5%. The floorplan
+stage therefore adds to the synthesised cell area the exact area that the
+scan twins add (0.073 um² per flip-flop, an SDFH cell being 0.27 um wider
+than its plain twin) and the growth from the scan netlist to routing, adds
 the five SRAMs (5 × 1,404.5 = 7,022 um²), divides by 0.53 and allows for the
-taps. The core keeps the aspect ratio 0.9067 (136/150), a margin of 1.08 um
-surrounds it, and the die is rounded up to 0.864 um in x and 2.16 um in y, so
+taps. The core keeps the aspect ratio 0.9067 (136/150), and a margin of
+1.08 um surrounds it. The die height is rounded to the nearest 2.16 um and
+the width, sized to the core area at that height, to the nearest 0.864 um, so
 that every copy, mirrored or not, stays on the sites and on the top's M3, M4
-and M5 tracks.
+and M5 tracks. A step of 2.16 um in height moves the utilisation by about
+0.8%, so rounding both edges up would leave the slice below the band.
 
-For the planned slice of 150 × 136 um the core is 147.84 × 133.84 =
-19,787 um². At 53% it holds 10,487 um², of which the SRAMs take 7,022 um²
-(35% of the core), which leaves 3,465 um² for routed cells. Less the growth
-of 15% that is 3,013 um² of synthesised cells with their scan twins, about
-2,700 um² before the swap, or 0.11 um² per cell at 24,000 cells. The outline
-is resized once from the first placed scan netlist, and the top floorplan
-takes the slice size from the slice's own database, so the figures of
-section 8 move with it.
+The growth figures come from release 1.0 (signoff-full-3), the first slice
+built with the scan reorder, which removed about 3,500 hold buffers. The
+first outline allowed 15% of growth, set before that reorder, and the slice
+was routed at 51.0%. The measured cell areas, taps and SRAMs excluded, are
+given in the following table.
+
+=========================  ===========  ==========================
+Stage                      Cells (um²)  Growth to routing
+=========================  ===========  ==========================
+Scan netlist (floorplan)   3,427.9      6.0%
+Placed                     3,472.4      4.6%
+Routed                     3,633.4
+=========================  ===========  ==========================
+
+The floorplan stage uses the 6.0% growth from the scan netlist. The
+project's floorplan check holds a placed slice to the band with the 4.6%
+growth from placement to routing, and a routed slice without growth. With
+these figures the slice is 151.20 × 138.24 um (20,902 um²), its core
+149.04 × 136.08 um (20,281 um²), and the routed slice of release 1.0 would
+fill it to 53.0%. The SRAM row takes 114 um of the core's width and leaves
+35 um open to its east, and the 218 north-edge pins span 81 um. The top floorplan takes the slice size
+from the slice's own database, so the figures of section 8 move with it.
 
 The top's own logic, about 30,000 cells, is placed in the west column, the
 spine, the channels and the read column, which together are 37,328 um². The

@@ -160,7 +160,13 @@ def edges_touched(box):
 # Utilization
 # ============================================================================
 
-if "utilization_max_pct" in targets:
+def routed(block):
+    return any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in SUPPLY)
+
+
+# The band holds for the routed block. A placed block still grows by repair,
+# the clock tree and hold buffers, so its cells are counted with that growth.
+if "utilization_pct" in targets:
     core_area = polygon_area(polygon_points(block.getCoreAreaPolygon()))
     areas = Counter()
     for inst in insts:
@@ -174,14 +180,20 @@ if "utilization_max_pct" in targets:
         else:
             kind = "cells"
         areas[kind] += master.getWidth() * master.getHeight()
-    limit = target("utilization_max_pct")
+    goal = target("utilization_pct")
+    tolerance = target("utilization_tolerance_pct")
+    stage = "routed" if routed(block) else "placed"
+    growth = 0.0 if stage == "routed" else target("place_to_route_growth_pct")
     if core_area == 0:
         report("FAIL", "utilization", "the block has no core area")
     else:
-        percent = 100 * sum(areas.values()) / core_area
+        expected = areas["cells"] * (1 + growth / 100) + areas["taps"] + areas["macros"]
+        percent = 100 * expected / core_area
         parts = ", ".join(f"{kind} {um(um(areas[kind])):.0f}" for kind in ("cells", "taps", "macros"))
-        report("PASS" if percent <= limit else "FAIL", "utilization",
-               f"{percent:.2f}% (at most {limit}%), {parts} um2 over a core of {um(um(core_area)):.0f} um2")
+        grown = f" with {growth}% growth of the cells to routing" if growth else ""
+        report("PASS" if abs(percent - goal) <= tolerance else "FAIL", "utilization",
+               f"{percent:.2f}% {stage}{grown} (band {goal} +/- {tolerance}%), "
+               f"{parts} um2 over a core of {um(um(core_area)):.0f} um2")
 
 # ============================================================================
 # Keep-outs

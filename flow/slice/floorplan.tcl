@@ -57,11 +57,15 @@ set core_area   [expr {$core_area + $taps * $tap_area / $utilization}]
 # ============================================================================
 
 # Width on 0.864 um and height on 2.16 um keep every copy, mirrored or not,
-# on the cell sites and on the M3, M4 and M5 tracks of the top
-set margin     $::env(SLICE_FP_CORE_MARGIN)
-set core_width [expr {sqrt($core_area / $::env(SLICE_FP_ASPECT))}]
-set die_width  [expr {ceil(($core_width + 2 * $margin) / 0.864) * 0.864}]
-set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / 2.16) * 2.16}]
+# on the cell sites and on the M3, M4 and M5 tracks of the top. A step of
+# the height moves the utilisation by 0.8%, more than half the band, so the
+# height is rounded to the nearest step and the width then sized to the core
+# area at that height.
+set margin      $::env(SLICE_FP_CORE_MARGIN)
+set core_height [expr {sqrt($core_area * $::env(SLICE_FP_ASPECT))}]
+set die_height  [expr {round(($core_height + 2 * $margin) / 2.16) * 2.16}]
+set core_height [expr {$die_height - 2 * $margin}]
+set die_width   [expr {round(($core_area / $core_height + 2 * $margin) / 0.864) * 0.864}]
 
 initialize_floorplan \
   -site $::env(SITE) \

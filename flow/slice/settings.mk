@@ -31,11 +31,11 @@ SLICE_SYNTH_BUFFER    = BUFx2_ASAP7_75t_L A Y
 # ============================================================================
 
 # The die is sized from the synthesised area so that the routed slice lands
-# on the utilisation. Scan twins are counted exactly, and the growth from
-# placement to routing is allowed for. The aspect (height over width) is the
-# planned 136 by 150 um.
+# on the utilisation. Scan twins are counted exactly, and the growth from the
+# scan netlist to routing is the one measured on release 1.0 (6.0%). The
+# aspect (height over width) is the planned 136 by 150 um.
 export SLICE_FP_UTILIZATION  = 0.53
-export SLICE_FP_ROUTE_GROWTH = 0.15
+export SLICE_FP_ROUTE_GROWTH = 0.06
 export SLICE_FP_ASPECT       = 0.9067
 export SLICE_FP_CORE_MARGIN  = 1.08
 
