@@ -25,6 +25,7 @@ DEFECTS = [
     ("prec_slice", "no_halo",       "keep-outs"),
     ("prec_slice", "cell_in_halo",  "keep-outs"),
     ("prec_slice", "crowded",       "utilization"),
+    ("prec_slice", "sparse",        "utilization"),
     ("prec_slice", "chain_broken",  "chains"),
     ("prec_slice", "clock_domain",  "chains"),
     ("prec_slice", "sync_end",      "chains"),

@@ -13,9 +13,10 @@ import flow_settings
 CELL = "{}_ASAP7_75t_L"
 SRAM = "fakeram_256x128"
 OUTPUTS = ("scan_out", "ifft_valid")
-DIE = (0, 0, 151200, 129600)
-CORE = (1080, 1080, 150120, 128520)
-CELL_ROW_Y = 100440
+# The slice's core is sized so that the SRAMs and the few cells fill 53% of it
+DIE = (0, 0, 151200, 91260)
+CORE = (1080, 1080, 150120, 90180)
+CELL_ROW_Y = 88560
 CHAIN_LENGTH = 3
 
 # The top as the plan lays it out, with slices of 150 x 136 um and 12 um
@@ -277,9 +278,14 @@ def route_on_m7(block):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     encoder.newPath(block.getDb().getTech().findLayer("M7"), "ROUTED")
-    encoder.addPoint(60000, 110000)
-    encoder.addPoint(70000, 110000)
+    encoder.addPoint(60000, 89000)
+    encoder.addPoint(70000, 89000)
     encoder.end()
+
+
+def widen_slice(block):
+    block.setDieArea(odb.Rect(DIE[0], DIE[1], DIE[2] + 40000, DIE[3]))
+    block.setCoreArea(odb.Rect(CORE[0], CORE[1], CORE[2] + 40000, CORE[3]))
 
 
 def tie_scan_outputs(block):
@@ -302,6 +308,7 @@ DEFECTS = {
     "no_halo":        lambda block: block.findInst("g_ram_2.u_ram").setHalo(0, 0, 0, 0, False),
     "cell_in_halo":   lambda block: place(block.findInst("data_0_0_reg"), 17820, 50220),
     "crowded":        lambda block: block.setCoreArea(odb.Rect(CORE[0], CORE[1], CORE[2], 86400)),
+    "sparse":         widen_slice,
     "chain_broken":   lambda block: reconnect(block, "data_0_1_reg", "SI", "scan_en"),
     "clock_domain":   lambda block: reconnect(block, "data_1_1_reg", "CLK", "data_in[1]"),
     "sync_end":       lambda block: block.findInst("data_1_2_reg").rename(r"u_sync.stage1\[0\]_reg"),
