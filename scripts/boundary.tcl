@@ -54,15 +54,29 @@ foreach slice $slices {
     }
     if {$::env(BOUNDARY_MODE) eq "flat"} {
       set loads [get_pins -quiet -of_objects [get_nets $pin_name] -filter "direction == input"]
-      set slack Inf
+      set setup Inf
+      set hold Inf
       foreach load $loads {
         if {[string match $name/* [get_full_name $load]]} {
-          set slack [expr {min($slack, [get_property $load slack_max])}]
+          set setup [expr {min($setup, [get_property $load slack_max])}]
+          set hold  [expr {min($hold, [get_property $load slack_min])}]
         }
       }
     } else {
-      set slack [get_property $pin slack_max]
+      set setup [get_property $pin slack_max]
+      set hold  [get_property $pin slack_min]
     }
-    puts "BOUNDARY pin $pin_name $slack"
+    puts "BOUNDARY pin $pin_name $setup $hold"
   }
+}
+
+# ============================================================================
+# Clock at each slice
+# ============================================================================
+
+# The slew that the top's tree brings to each slice's clock pin, against the
+# one that the views were written at
+foreach slice $slices {
+  set pin [get_pins [get_full_name $slice]/core_clk]
+  puts "BOUNDARY clock [get_full_name $pin] [get_property $pin slew_max] [get_property $pin slew_min]"
 }

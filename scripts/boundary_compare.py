@@ -16,6 +16,7 @@ parser = argparse.ArgumentParser(prog="boundary_compare.py")
 parser.add_argument("--variant", default="base")
 parser.add_argument("--corner", default="SS", choices=["SS", "TT", "FF"])
 parser.add_argument("--views", help="folder of the slice's timing views")
+parser.add_argument("--signoff", help="folder of the sign-off outputs (build/signoff)")
 parser.add_argument("--count", type=int, default=20, help="worst slice pins compared")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
 parser.add_argument("--out", help="work folder")
@@ -29,10 +30,11 @@ name = f"prec_top-{arguments.variant}"
 corner = arguments.corner
 roles = {"SS": "slow", "FF": "fast", "TT": "typical"}
 views = Path(arguments.views or ROOT / "build/slice/views").resolve()
-slice_netlist = (ROOT / "build/signoff/prec_slice/layout/final.v").resolve()
-top_netlist = (ROOT / f"build/signoff/{name}/layout/final.v").resolve()
-slice_spef = (ROOT / f"build/signoff/prec_slice/parasitics/{corner}.spef").resolve()
-top_spef = (ROOT / f"build/signoff/{name}/parasitics/{corner}.spef").resolve()
+signoff = Path(arguments.signoff or ROOT / "build/signoff").resolve()
+slice_netlist = signoff / "prec_slice/layout/final.v"
+top_netlist = signoff / f"{name}/layout/final.v"
+slice_spef = signoff / f"prec_slice/parasitics/{corner}.spef"
+top_spef = signoff / f"{name}/parasitics/{corner}.spef"
 view = views / f"prec_slice_{corner.lower()}.lib"
 folder = Path(arguments.out or ROOT / "build/own_checks/boundary" / name).resolve()
 folder.mkdir(parents=True, exist_ok=True)
@@ -75,31 +77,48 @@ for mode in ("views", "flat"):
         sys.exit(f"boundary_compare: FAIL, {mode} session: {str(error).splitlines()[0]}")
     if arguments.no_derate and not re.search(r"^BOUNDARY derates reset$", text, re.M):
         sys.exit(f"boundary_compare: FAIL, the {mode} session did not take the derates off")
-    found = dict(re.findall(r"^BOUNDARY pin (\S+) (\S+)$", text, re.M))
+    found = re.findall(r"^BOUNDARY pin (\S+) (\S+) (\S+)$", text, re.M)
     if not found or not re.search(r"^BOUNDARY slices 8$", text, re.M):
         sys.exit(f"boundary_compare: FAIL, the {mode} session gave no slice pins, see {folder / (mode + '.log')}")
     # Slack comes in the Liberty's unit (ps); unconstrained pins read Inf
-    slacks[mode] = {pin: float(value) for pin, value in found.items()
-                    if re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?", value) and abs(float(value)) < 1e6}
+    for check, column in (("setup", 1), ("hold", 2)):
+        slacks[(mode, check)] = {row[0]: float(row[column]) for row in found
+                                 if re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?", row[column])
+                                 and abs(float(row[column])) < 1e6}
+    if mode == "views":
+        clocks = re.findall(r"^BOUNDARY clock (\S+) ([-0-9.e]+) ([-0-9.e]+)$", text, re.M)
+        if len(clocks) != 8:
+            sys.exit(f"boundary_compare: FAIL, the views session gave the clock slew at {len(clocks)} slices")
 
 # ============================================================================
 # Comparison
 # ============================================================================
 
-worst = sorted(slacks["views"], key=slacks["views"].get)[:arguments.count]
 print(f"boundary_compare: {name}, func {corner}, {arguments.count} worst slice pins on the views against flat timing")
-print(f"{'pin':40} {'views (ps)':>11} {'flat (ps)':>10} {'difference':>11}")
 failed = 0
-for pin in worst:
-    flat = slacks["flat"].get(pin)
-    if flat is None:
-        print(f"{pin:40} {slacks['views'][pin]:11.1f} {'none':>10}")
-        failed += 1
-        continue
-    difference = flat - slacks["views"][pin]
-    mark = "" if abs(difference) <= arguments.tolerance else "  over"
-    failed += bool(mark)
-    print(f"{pin:40} {slacks['views'][pin]:11.1f} {flat:10.1f} {difference:+11.1f}{mark}")
-verdict = "PASS" if not failed and len(worst) == arguments.count else "FAIL"
-print(f"boundary_compare: {verdict}, {failed} of {len(worst)} pins beyond {arguments.tolerance:.0f} ps")
+compared = 0
+for check in ("setup", "hold"):
+    views_slack = slacks[("views", check)]
+    flat_slack = slacks[("flat", check)]
+    worst = sorted(views_slack, key=views_slack.get)[:arguments.count]
+    print(f"{check:6} {'pin':40} {'views (ps)':>11} {'flat (ps)':>10} {'difference':>11}")
+    gaps = []
+    for pin in worst:
+        flat = flat_slack.get(pin)
+        if flat is None:
+            print(f"{check:6} {pin:40} {views_slack[pin]:11.1f} {'none':>10}")
+            failed += 1
+            continue
+        difference = flat - views_slack[pin]
+        gaps.append(difference)
+        mark = "" if abs(difference) <= arguments.tolerance else "  over"
+        failed += bool(mark)
+        print(f"{check:6} {pin:40} {views_slack[pin]:11.1f} {flat:10.1f} {difference:+11.1f}{mark}")
+    compared += len(worst)
+    if gaps:
+        print(f"{check:6} difference from {min(gaps):+.1f} to {max(gaps):+.1f} ps")
+for pin, late, early in clocks:
+    print(f"clock  {pin:40} slew {float(late):.1f} ps late, {float(early):.1f} ps early")
+verdict = "PASS" if not failed and compared == 2 * arguments.count else "FAIL"
+print(f"boundary_compare: {verdict}, {failed} of {compared} pins beyond {arguments.tolerance:.0f} ps")
 sys.exit(0 if verdict == "PASS" else 1)
