@@ -59,14 +59,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The slice's timing model gives each output one delay, that of its latest
-# path and without derate, which the top then takes for hold as well. Flat
-# timing found the earliest path to u_slice_2/ret_data[21] at FF in 160 ps
-# against the model's 188 ps (signoff-full-1), which had hidden 3 ps of hold
-# miss at the return_data registers. Early paths therefore take 85% of the
-# models' delays. Flat, the slices are netlists and match no model cell.
+# The slice's views carry the slice's own 5% derates, in their checks and in
+# separate latest and earliest arcs at every output, so their arcs take none
+# here. Flat, the slices are netlists and match no model cell.
 if {[llength [get_lib_cells -quiet */prec_slice]]} {
-  set_timing_derate -early 0.85 -cell_delay [get_cells -filter "ref_name == prec_slice" *]
+  set_timing_derate -early 1.0 -cell_delay [get_cells -filter "ref_name == prec_slice" *]
+  set_timing_derate -late  1.0 -cell_delay [get_cells -filter "ref_name == prec_slice" *]
 }
 
 # ============================================================================

@@ -172,10 +172,16 @@ export SLICE_ECO_HOLD_MARGIN     = 6
 export SLICE_VIEWS_DIR ?= $(SLICE_DIR)/views
 
 # Input transitions (ps) over which the models' checks are tabled, to past
-# the worst slew at a slice pin in the top, and the slew of the top's tree
-# at the slice's clock pin
-export SLICE_VIEWS_SLEWS      = 10 40 80 160 320 480
-export SLICE_VIEWS_CLOCK_SLEW = 30
+# the worst slew at a slice pin in the top
+export SLICE_VIEWS_SLEWS = 10 40 80 160 320 480
+# Slew (ps) of the top's tree at the slice's clock pins, by corner, as
+# boundary_compare reads it on signoff-full-3 (17 to 21 ps at SS and 11 to
+# 13 ps at FF, in both outlines). The slice's clock net reaches its first
+# buffer through about 9 ps of wire, and every 10 ps of slew at the port
+# moves the checks by about 2 ps. TT is taken between the two.
+export SLICE_VIEWS_CLOCK_SLEW_SS = 19
+export SLICE_VIEWS_CLOCK_SLEW_TT = 15
+export SLICE_VIEWS_CLOCK_SLEW_FF = 12
 # Slew limit (ps) of every input pin in the views: that of the kit's cells
 # behind the pins, so that the top repairs and checks the slew at a slice pin
 export SLICE_VIEWS_MAX_TRANSITION = 320

@@ -166,9 +166,11 @@ $(SLICE_VIEWS_DIR)/views.stamp: $(SLICE_DIR)/7_final.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_DIR)/7_final.spef $(SLICE_SDC) flow/slice/views.tcl flow/py/merge_views.py \
 	  $(call stage_settings,SLICE_VIEWS_)
 
-# slice_merge CORNER: one table of the corner's models over the transitions
+# slice_merge CORNER: one table of the corner's models over the transitions,
+# with the slice's derates that views.tcl measured
 slice_merge = $(PYTHON) flow/py/merge_views.py $(SLICE_VIEWS_DIR)/prec_slice_$(1).lib \
-  --max-transition $(SLICE_VIEWS_MAX_TRANSITION) --models \
+  --max-transition $(SLICE_VIEWS_MAX_TRANSITION) \
+  --ocv $(SLICE_VIEWS_DIR)/transitions/prec_slice_$(1)_ocv.txt --models \
   $(foreach slew,$(SLICE_VIEWS_SLEWS),$(slew)=$(SLICE_VIEWS_DIR)/transitions/prec_slice_$(1)_$(slew).lib)
 
 $(SLICE_VIEWS) &: $(SLICE_VIEWS_DIR)/views.stamp

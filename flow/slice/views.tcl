@@ -26,14 +26,78 @@ read_constraints $::env(SLICE_SDC)
 # The model takes one setup and hold value a pin, at the session's input
 # transition. It is written once for each transition over the range that
 # the top presents, and merge_views.py puts the values into tables. The
-# clock pin takes the slew that the top's tree brings to it.
+# clock pin takes the slew that the top's tree brings to it at this corner.
 file mkdir $views/transitions
-set_input_transition $::env(SLICE_VIEWS_CLOCK_SLEW) [get_ports core_clk]
+set_input_transition $::env(SLICE_VIEWS_CLOCK_SLEW_[string toupper $corner]) [get_ports core_clk]
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
 foreach slew $::env(SLICE_VIEWS_SLEWS) {
-  set_input_transition $slew [all_inputs -no_clocks]
+  set_input_transition $slew $inputs
   write_timing_model -library_name prec_slice_$corner -cell_name prec_slice \
     $views/transitions/prec_slice_${corner}_$slew.lib
 }
+
+# ============================================================================
+# Block OCV
+# ============================================================================
+
+# write_timing_model leaves every derate out of its checks and arcs. Each
+# pin is therefore timed again with the derates and without, from port
+# delays of zero on the clock, with no uncertainty and no external load, and
+# merge_views.py adds the difference to the checks and sets the arcs to the
+# latest and earliest arrivals.
+set_input_delay  0 -clock core_clk $inputs
+set_output_delay 0 -clock core_clk $outputs
+set_clock_uncertainty 0 [get_clocks core_clk]
+set_load 0 $outputs
+set period [get_property [get_clocks core_clk] period]
+set ocv [open $views/transitions/prec_slice_${corner}_ocv.txt w]
+
+# Unconstrained edges read none
+proc difference {a b} {
+  if {abs($a) > 1e20 || abs($b) > 1e20} {
+    return none
+  }
+  return [format %.5f [expr {$a - $b}]]
+}
+
+proc input_slacks {inputs} {
+  set slacks {}
+  foreach slew $::env(SLICE_VIEWS_SLEWS) {
+    set_input_transition $slew $inputs
+    foreach pin $inputs {
+      foreach key {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        dict set slacks $slew [get_full_name $pin] $key [get_property $pin $key]
+      }
+    }
+  }
+  return $slacks
+}
+
+# Output arcs, derated
+foreach port $outputs {
+  foreach edge {rise fall} {
+    set late  [difference $period [get_property $port slack_max_$edge]]
+    set early [difference [get_property $port slack_min_$edge] 0]
+    puts $ocv "arc [get_full_name $port] $edge $late $early"
+  }
+}
+
+# Input checks, derated less plain
+set derated [input_slacks $inputs]
+unset_timing_derate
+set plain [input_slacks $inputs]
+dict for {slew pins} $plain {
+  dict for {name slacks} $pins {
+    foreach edge {rise fall} {
+      set setup [difference [dict get $slacks slack_max_$edge] [dict get $derated $slew $name slack_max_$edge]]
+      set hold  [difference [dict get $slacks slack_min_$edge] [dict get $derated $slew $name slack_min_$edge]]
+      puts $ocv "check $slew $name $edge $setup $hold"
+    }
+  }
+}
+close $ocv
 
 # The abstract and the netlist do not depend on the corner
 if {$corner eq "ss"} {
