@@ -34,7 +34,8 @@ if len({len(text) for text in lines}) != 1:
 # ============================================================================
 
 # check SLEW PIN EDGE SETUP HOLD: what the derates add to each check (ps)
-# arc PIN EDGE LATE EARLY: derated arrivals at no external load (ps)
+# arc PIN EDGE LATE EARLY PLAIN: derated latest and earliest arrivals and
+# the plain latest one (ps)
 offsets = {}
 arrivals = {}
 with open(args.ocv) as stream:
@@ -43,8 +44,8 @@ with open(args.ocv) as stream:
         try:
             if fields[0] == "check" and len(fields) == 6:
                 offsets[(float(fields[1]), fields[2], fields[3])] = (float(fields[4]), float(fields[5]))
-            elif fields[0] == "arc" and len(fields) == 5:
-                arrivals[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+            elif fields[0] == "arc" and len(fields) == 6:
+                arrivals[(fields[1], fields[2])] = (float(fields[3]), float(fields[4]), float(fields[5]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -115,18 +116,12 @@ if template or tables == 0:
     sys.exit("merge_views: no table template or no constraint found")
 
 # write_timing_model gives each output one arc, from the latest path and
-# without derate. The arc is scaled to the derated latest arrival, and a
-# second arc is scaled to the derated earliest one, both at no external
-# load, where the table is extrapolated from its first two points. OpenSTA
-# keeps only the first of two arcs alike in related pin, type and condition,
-# so the two take different sdf_cond labels. With both, max paths take the
-# latest arc and min paths the earliest.
-def extrapolated(loads, values):
-    load = [float(item) for item in loads.split(",")]
-    delay = [float(item) for item in values.split(",")]
-    return delay[0] - load[0] * (delay[1] - delay[0]) / (load[1] - load[0])
-
-
+# without derate. That arc is scaled by the derated latest arrival over the
+# plain one, and a copy of it by the derated earliest arrival over the
+# plain latest one. OpenSTA keeps only the first of two arcs alike in
+# related pin, type and condition, so the two take different sdf_cond
+# labels. With both, max paths take the latest arc and min paths the
+# earliest.
 def scaled(group, ratios):
     result = []
     for line in group:
@@ -157,17 +152,12 @@ while row < len(merged):
                 break
             end += 1
         group = merged[row:end + 1]
-        nominal = {}
-        for number, text in enumerate(group):
-            found = re.fullmatch(r"\s*cell_(rise|fall)\(\w+\) \{", text)
-            if found:
-                loads = re.fullmatch(r'\s*index_1\("([^"]+)"\);', group[number + 1]).group(1)
-                values = re.fullmatch(r'\s*values\("([^"]+)"\);', group[number + 2]).group(1)
-                nominal[found.group(1)] = extrapolated(loads, values)
-        if set(nominal) != {"rise", "fall"} or any((pin, edge) not in arrivals for edge in nominal):
+        edges = [found.group(1) for found in (re.fullmatch(r"\s*cell_(rise|fall)\(\w+\) \{", text) for text in group)
+                 if found]
+        if sorted(edges) != ["fall", "rise"] or any((pin, edge) not in arrivals for edge in edges):
             sys.exit(f"merge_views: the arc of {pin} lacks a table or a derated arrival")
         for side, label in ((0, "late"), (1, "early")):
-            ratios = {edge: arrivals[(pin, edge)][side] / nominal[edge] for edge in nominal}
+            ratios = {edge: arrivals[(pin, edge)][side] / arrivals[(pin, edge)][2] for edge in edges}
             copy = scaled(group, ratios)
             copy.insert(3, f'{copy[2][:len(copy[2]) - len(copy[2].lstrip())]}sdf_cond : "{label}";')
             with_arcs += copy

@@ -44,13 +44,12 @@ foreach slew $::env(SLICE_VIEWS_SLEWS) {
 
 # write_timing_model leaves every derate out of its checks and arcs. Each
 # pin is therefore timed again with the derates and without, from port
-# delays of zero on the clock, with no uncertainty and no external load, and
-# merge_views.py adds the difference to the checks and sets the arcs to the
-# latest and earliest arrivals.
+# delays of zero on the clock and with no uncertainty. merge_views.py adds
+# the difference to the checks, and scales each output's arc by the derated
+# latest and earliest arrivals over the plain latest one.
 set_input_delay  0 -clock core_clk $inputs
 set_output_delay 0 -clock core_clk $outputs
 set_clock_uncertainty 0 [get_clocks core_clk]
-set_load 0 $outputs
 set period [get_property [get_clocks core_clk] period]
 set ocv [open $views/transitions/prec_slice_${corner}_ocv.txt w]
 
@@ -75,19 +74,24 @@ proc input_slacks {inputs} {
   return $slacks
 }
 
-# Output arcs, derated
-foreach port $outputs {
-  foreach edge {rise fall} {
-    set late  [difference $period [get_property $port slack_max_$edge]]
-    set early [difference [get_property $port slack_min_$edge] 0]
-    puts $ocv "arc [get_full_name $port] $edge $late $early"
+proc output_arrivals {outputs period} {
+  set arrivals {}
+  foreach port $outputs {
+    foreach edge {rise fall} {
+      dict set arrivals [get_full_name $port] $edge late [difference $period [get_property $port slack_max_$edge]]
+      dict set arrivals [get_full_name $port] $edge early [difference [get_property $port slack_min_$edge] 0]
+    }
   }
+  return $arrivals
 }
 
-# Input checks, derated less plain
 set derated [input_slacks $inputs]
+set derated_arrivals [output_arrivals $outputs $period]
 unset_timing_derate
 set plain [input_slacks $inputs]
+set plain_arrivals [output_arrivals $outputs $period]
+
+# Input checks, derated less plain
 dict for {slew pins} $plain {
   dict for {name slacks} $pins {
     foreach edge {rise fall} {
@@ -95,6 +99,13 @@ dict for {slew pins} $plain {
       set hold  [difference [dict get $slacks slack_min_$edge] [dict get $derated $slew $name slack_min_$edge]]
       puts $ocv "check $slew $name $edge $setup $hold"
     }
+  }
+}
+
+# Output arcs, derated latest and earliest and plain latest arrival
+dict for {name edges} $derated_arrivals {
+  dict for {edge arrival} $edges {
+    puts $ocv "arc $name $edge [dict get $arrival late] [dict get $arrival early] [dict get $plain_arrivals $name $edge late]"
   }
 }
 close $ocv
