@@ -59,13 +59,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set slice_inputs  [all_inputs -no_clocks]
 set slice_outputs [all_outputs]
 
-# Views for the top are written without a driving cell, since the timing
-# model would otherwise count it into every arc
+# Views for the top are written without a driving cell or an output load,
+# since the timing model would otherwise count them into every arc. The
+# 10 fF load put 7.7 ps into every output arc at FF, and a later set_load 0
+# does not take it off.
 if {![info exists ::prec_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $slice_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+  set_load 10 $slice_outputs
 }
-set_load 10 $slice_outputs
 
 source /opt/signoff/sdc.tcl
 set at_core [at_mean_arrival core_clk]
