@@ -17,8 +17,8 @@ foreach lib $::env(SLICE_VIEW_LIBS) {
 read_db $build/7_final.odb
 read_spef $build/7_final.spef
 
-# Under prec_views the SDC leaves out set_driving_cell, which the model would
-# otherwise count into every arc
+# Under prec_views the SDC leaves out set_driving_cell and set_load, which
+# the model would otherwise count into every arc
 set ::clock_tree_built 1
 set ::prec_views 1
 read_constraints $::env(SLICE_SDC)

@@ -16,8 +16,8 @@ foreach lib $::env(LIBS_[string toupper $corner]) {
 source $::env(RC_TCL)
 set_wire_rc -clock -layer M5
 
-# Under prec_views the slice SDC leaves out set_driving_cell, which the model
-# would otherwise count into every arc
+# Under prec_views the slice SDC leaves out set_driving_cell and set_load,
+# which the model would otherwise count into every arc
 set ::prec_views 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SLICE_SDC)
