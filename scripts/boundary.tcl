@@ -71,6 +71,36 @@ foreach slice $slices {
 }
 
 # ============================================================================
+# Slack through each slice output
+# ============================================================================
+
+# On the views the paths run through the model's output pin. Flat, they run
+# through the slice's buffer that drives the pin.
+foreach slice $slices {
+  set name [get_full_name $slice]
+  foreach pin [get_pins $name/* -filter "direction == output"] {
+    set pin_name [get_full_name $pin]
+    if {[regexp {/scan_out\[\d+\]$} $pin_name]} {
+      continue
+    }
+    if {$::env(BOUNDARY_MODE) eq "flat"} {
+      set drivers {}
+      foreach driver [get_pins -quiet -of_objects [get_nets $pin_name] -filter "direction == output"] {
+        if {[string match $name/* [get_full_name $driver]]} {
+          lappend drivers $driver
+        }
+      }
+      if {[llength $drivers] != 1} {
+        puts "BOUNDARY out $pin_name none none"
+        continue
+      }
+      set pin [lindex $drivers 0]
+    }
+    puts "BOUNDARY out $pin_name [get_property $pin slack_max] [get_property $pin slack_min]"
+  }
+}
+
+# ============================================================================
 # Clock at each slice
 # ============================================================================
 

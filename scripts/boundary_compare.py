@@ -77,14 +77,15 @@ for mode in ("views", "flat"):
         sys.exit(f"boundary_compare: FAIL, {mode} session: {str(error).splitlines()[0]}")
     if arguments.no_derate and not re.search(r"^BOUNDARY derates reset$", text, re.M):
         sys.exit(f"boundary_compare: FAIL, the {mode} session did not take the derates off")
-    found = re.findall(r"^BOUNDARY pin (\S+) (\S+) (\S+)$", text, re.M)
-    if not found or not re.search(r"^BOUNDARY slices 8$", text, re.M):
-        sys.exit(f"boundary_compare: FAIL, the {mode} session gave no slice pins, see {folder / (mode + '.log')}")
-    # Slack comes in the Liberty's unit (ps); unconstrained pins read Inf
-    for check, column in (("setup", 1), ("hold", 2)):
-        slacks[(mode, check)] = {row[0]: float(row[column]) for row in found
-                                 if re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?", row[column])
-                                 and abs(float(row[column])) < 1e6}
+    for side, label in (("in", "pin"), ("out", "out")):
+        found = re.findall(rf"^BOUNDARY {label} (\S+) (\S+) (\S+)$", text, re.M)
+        if not found or not re.search(r"^BOUNDARY slices 8$", text, re.M):
+            sys.exit(f"boundary_compare: FAIL, the {mode} session gave no slice {side}puts, see {folder / (mode + '.log')}")
+        # Slack comes in the Liberty's unit (ps); unconstrained pins read Inf
+        for check, column in (("setup", 1), ("hold", 2)):
+            slacks[(mode, side, check)] = {row[0]: float(row[column]) for row in found
+                                           if re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?", row[column])
+                                           and abs(float(row[column])) < 1e6}
     if mode == "views":
         clocks = re.findall(r"^BOUNDARY clock (\S+) ([-0-9.e]+) ([-0-9.e]+)$", text, re.M)
         if len(clocks) != 8:
@@ -94,31 +95,34 @@ for mode in ("views", "flat"):
 # Comparison
 # ============================================================================
 
-print(f"boundary_compare: {name}, func {corner}, {arguments.count} worst slice pins on the views against flat timing")
+print(f"boundary_compare: {name}, func {corner}, {arguments.count} worst slice inputs and outputs on the views "
+      f"against flat timing")
 failed = 0
 compared = 0
-for check in ("setup", "hold"):
-    views_slack = slacks[("views", check)]
-    flat_slack = slacks[("flat", check)]
-    worst = sorted(views_slack, key=views_slack.get)[:arguments.count]
-    print(f"{check:6} {'pin':40} {'views (ps)':>11} {'flat (ps)':>10} {'difference':>11}")
-    gaps = []
-    for pin in worst:
-        flat = flat_slack.get(pin)
-        if flat is None:
-            print(f"{check:6} {pin:40} {views_slack[pin]:11.1f} {'none':>10}")
-            failed += 1
-            continue
-        difference = flat - views_slack[pin]
-        gaps.append(difference)
-        mark = "" if abs(difference) <= arguments.tolerance else "  over"
-        failed += bool(mark)
-        print(f"{check:6} {pin:40} {views_slack[pin]:11.1f} {flat:10.1f} {difference:+11.1f}{mark}")
-    compared += len(worst)
-    if gaps:
-        print(f"{check:6} difference from {min(gaps):+.1f} to {max(gaps):+.1f} ps")
+for side in ("in", "out"):
+    for check in ("setup", "hold"):
+        views_slack = slacks[("views", side, check)]
+        flat_slack = slacks[("flat", side, check)]
+        worst = sorted(views_slack, key=views_slack.get)[:arguments.count]
+        label = f"{check} {side}"
+        print(f"{label:10} {'pin':40} {'views (ps)':>11} {'flat (ps)':>10} {'difference':>11}")
+        gaps = []
+        for pin in worst:
+            flat = flat_slack.get(pin)
+            if flat is None:
+                print(f"{label:10} {pin:40} {views_slack[pin]:11.1f} {'none':>10}")
+                failed += 1
+                continue
+            difference = flat - views_slack[pin]
+            gaps.append(difference)
+            mark = "" if abs(difference) <= arguments.tolerance else "  over"
+            failed += bool(mark)
+            print(f"{label:10} {pin:40} {views_slack[pin]:11.1f} {flat:10.1f} {difference:+11.1f}{mark}")
+        compared += len(worst)
+        if gaps:
+            print(f"{label:10} difference from {min(gaps):+.1f} to {max(gaps):+.1f} ps")
 for pin, late, early in clocks:
     print(f"clock  {pin:40} slew {float(late):.1f} ps late, {float(early):.1f} ps early")
-verdict = "PASS" if not failed and compared == 2 * arguments.count else "FAIL"
+verdict = "PASS" if not failed and compared == 4 * arguments.count else "FAIL"
 print(f"boundary_compare: {verdict}, {failed} of {compared} pins beyond {arguments.tolerance:.0f} ps")
 sys.exit(0 if verdict == "PASS" else 1)
