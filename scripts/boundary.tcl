@@ -54,15 +54,59 @@ foreach slice $slices {
     }
     if {$::env(BOUNDARY_MODE) eq "flat"} {
       set loads [get_pins -quiet -of_objects [get_nets $pin_name] -filter "direction == input"]
-      set slack Inf
+      set setup Inf
+      set hold Inf
       foreach load $loads {
         if {[string match $name/* [get_full_name $load]]} {
-          set slack [expr {min($slack, [get_property $load slack_max])}]
+          set setup [expr {min($setup, [get_property $load slack_max])}]
+          set hold  [expr {min($hold, [get_property $load slack_min])}]
         }
       }
     } else {
-      set slack [get_property $pin slack_max]
+      set setup [get_property $pin slack_max]
+      set hold  [get_property $pin slack_min]
     }
-    puts "BOUNDARY pin $pin_name $slack"
+    puts "BOUNDARY pin $pin_name $setup $hold"
   }
+}
+
+# ============================================================================
+# Slack through each slice output
+# ============================================================================
+
+# On the views the paths run through the model's output pin. Flat, they run
+# through the slice's buffer that drives the pin.
+foreach slice $slices {
+  set name [get_full_name $slice]
+  foreach pin [get_pins $name/* -filter "direction == output"] {
+    set pin_name [get_full_name $pin]
+    if {[regexp {/scan_out\[\d+\]$} $pin_name]} {
+      continue
+    }
+    if {$::env(BOUNDARY_MODE) eq "flat"} {
+      set drivers {}
+      foreach driver [get_pins -quiet -of_objects [get_nets $pin_name] -filter "direction == output"] {
+        if {[string match $name/* [get_full_name $driver]]} {
+          lappend drivers $driver
+        }
+      }
+      if {[llength $drivers] != 1} {
+        puts "BOUNDARY out $pin_name none none"
+        continue
+      }
+      set pin [lindex $drivers 0]
+    }
+    puts "BOUNDARY out $pin_name [get_property $pin slack_max] [get_property $pin slack_min]"
+  }
+}
+
+# ============================================================================
+# Clock at each slice
+# ============================================================================
+
+# The slew that the top's tree brings to each slice's clock pin, against the
+# one that the views were written at
+foreach slice $slices {
+  set pin [get_pins [get_full_name $slice]/core_clk]
+  puts "BOUNDARY clock [get_full_name $pin] [get_property $pin slew_max] [get_property $pin slew_min]"
 }
