@@ -53,7 +53,9 @@ signoff:
 	$(foreach variant,$(SIGNOFF_VARIANTS),\
 	  { $(call signoff_step,scan-shift-prec_top-$(variant),$(PYTHON) scripts/scan_shift_sim.py prec_top --variant $(variant) --threads 2);\
 	    $(call signoff_step,four-state-prec_top-$(variant),$(PYTHON) scripts/four_state_sim.py --variant $(variant)); } & \
-	  { $(call signoff_step,flat-timing-prec_top-$(variant),$(PYTHON) scripts/flat_timing.py --variant $(variant) --threads 4); } & ) \
+	  { $(call signoff_step,flat-timing-prec_top-$(variant),$(PYTHON) scripts/flat_timing.py --variant $(variant) --threads 4); } & \
+	  { $(foreach corner,SS FF,$(call signoff_step,boundary-prec_top-$(variant)-$(corner),$(PYTHON) scripts/boundary_compare.py \
+	      --variant $(variant) --corner $(corner) --threads 2 --out $(BUILD)/own_checks/boundary/$(variant)_$(corner));) } & ) \
 	wait
 	@$(call signoff_step,targets,$(ODB_PYTHON) -exit scripts/check_targets.py --variants $(SIGNOFF_VARIANTS))
 	@$(call signoff_step,compare-top,$(MAKE) --no-print-directory compare-top)

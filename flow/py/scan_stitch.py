@@ -139,10 +139,13 @@ def split(items, size):
     return split(items[:cut], size) + split(items[cut:], size)
 
 
+# The tree ends in one root buffer. With the trunk buffers on the port's own
+# net, the 53% slice drove the farthest of them at 334 ps against the
+# 320 ps limit, and a port has no driver that the ECO could resize.
 loads = [(centre(iterm.getInst()), iterm) for iterm in enable.getITerms() if iterm.isInputSignal()]
 cell, fanout = args.leaf
 level = 0
-while level == 0 or len(loads) > int(fanout):
+while level == 0 or len(loads) > 1:
     master = db.findMaster(cell)
     drivers = []
     for index, cluster in enumerate(split(loads, int(fanout))):
