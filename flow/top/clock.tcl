@@ -148,19 +148,27 @@ proc clock_groups {insertion corner} {
   return [lsort -index 0 $groups]
 }
 
-# Count padding buffers in front of a group's root pin, each in front of the
-# last, at the root's place. Returns the new root pin.
+# Count padding buffers in a group's chain, at the group buffer's place.
+# Returns the chain's root pin. Once the group has a padding buffer, new ones
+# go between the last of them and the group buffer, so that the trunk net
+# keeps its pins. On the extracted wires the SPEF names the trunk net's old
+# load, and a buffer put on the trunk net was timed without the trunk's wire
+# to it (STA-1651; 4.5 ps on clock_tap_1 in the base outline of
+# signoff-full-3).
 proc pad_chain {name root_pin count cell} {
-  set root [sta::sta_to_db_pin $root_pin]
-  lassign [$root getAvgXY] found x y
+  set group [[ord::get_db_block] findInst $name]
+  lassign [[$group findITerm A] getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {
+    set load $root_pin
+    set driver [[[$group findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ${name}_pad_* [[$driver getInst] getName]]} {
+      set load [sta::find_pin $name/A]
+    }
     set buffer ${name}_pad_[incr ::pad_count($name)]
-    insert_buffer -buffer_cell $cell -load_pins [list $root_pin] \
+    insert_buffer -buffer_cell $cell -load_pins [list $load] \
       -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
-    set root [[[[$root getNet] getFirstOutput] getInst] findITerm A]
-    set root_pin [sta::find_pin "[[$root getInst] getName]/A"]
   }
-  return $root_pin
+  return [group_root $name]
 }
 
 # Every group is padded at SS up to the latest group's mean. One buffer's
