@@ -65,7 +65,7 @@ proc update_routes {} {
 # detailed placer has been set up by a first run
 global_route -start_incremental
 detailed_placement
-balance_clock [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) update_routes
+balance_clock_rounds [clock_groups $insertion ss] $::env(TOP_CTS_PAD_BUFFER) update_routes 4
 report_clock_balance $insertion
 
 # Extraction after detailed routing read the buses into the far slices about
