@@ -95,8 +95,8 @@ if {$::env(TOP_ECO_CLOCK_BALANCE)} {
 proc misses {} {
   set slack [slack_figures]
   set slews [llength [slew_margin_pins 0]]
-  set setup [expr {[dict get $slack "ss setup"] < 0}]
-  set hold [expr {min([dict get $slack "ss hold"], [dict get $slack "ff hold"]) < 0}]
+  set setup [expr {[dict get $slack "ss setup"] < $::env(TOP_ECO_SETUP_TARGET)}]
+  set hold [expr {min([dict get $slack "ss hold"], [dict get $slack "ff hold"]) < $::env(TOP_ECO_HOLD_TARGET)}]
   set bare [llength [bare_ports $::env(TOP_ECO_PORT_CLOCKS)]]
   puts "eco: $slews slew misses, setup miss $setup, hold miss $hold, $bare ports without a buffer"
   return [expr {$slews || $setup || $hold || $bare}]

@@ -58,15 +58,20 @@ foreach inst [$block getInsts] {
 }
 
 # The round edits only with TOP_ECO_SLEW_ROUND = 1; otherwise the stage only
-# renames, writes and extracts
+# renames, writes and extracts. Hold below the flow's target on these wires
+# gets delay cells in the same round (section below).
+set hold_round [expr {min([dict get $slack_before "ss hold"], [dict get $slack_before "ff hold"]) \
+  < $::env(TOP_ECO_HOLD_TARGET)}]
 if {!$::env(TOP_ECO_SLEW_ROUND)} {
   set pins {}
+  set hold_round 0
 }
+set edits [expr {[llength $pins] || $hold_round}]
 
 # The nets of the round route on M4 to M7 alone: the incremental router
 # reads each net's layer class once, at its start, and had put long nets on
 # M2 and M3
-if {[llength $pins]} {
+if {$edits} {
   remove_fillers
   set_routing_layers -signal $::env(TOP_ECO_SLEW_LAYERS) -clock $::env(TOP_CTS_LAYERS)
   global_route -start_incremental
@@ -182,13 +187,44 @@ foreach inst [$block getInsts] {
 }
 puts "slew round: [llength $larger] drivers of a larger size, [llength $added] buffers"
 
+# ============================================================================
+# Hold on the routed wires
+# ============================================================================
+
+# The ECO's hold repair times the nets that it touches on estimates, and
+# those nets are routed again after it. In signoff-full-3's reduced outline
+# the return_data registers behind u_slice_3 read 17.9 ps at FF in the ECO
+# and 3.8 ps routed. Delay cells go here where the extracted wires show the
+# need; only their own short nets are routed after them.
+if {$hold_round} {
+  estimate_parasitics -placement
+  read_spef -corner ss $build/7_3_eco.spef
+  read_spef -corner ff $build/7_3_eco.spef
+  set widths [dict create]
+  foreach inst [$block getInsts] {
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
+  }
+  unset_dont_use $::env(TOP_HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_ROUND_MARGIN)
+  set_dont_use $::env(TOP_HOLD_CELLS)
+  set delays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $widths $name] || [dict get $widths $name] != [[$inst getMaster] getWidth]} {
+      lappend delays $name
+    }
+  }
+  puts "hold round: [llength $delays] cells new or of another width"
+  set added [concat $added $delays]
+}
+
 set changed [concat $larger $added]
 if {[llength $changed]} {
   set moved [legalise_only $changed]
   check_placement -verbose
   destroy_wires $moved
 }
-if {[llength $pins]} {
+if {$edits} {
   global_route -end_incremental -congestion_report_file $reports/7_4_slew_congestion.rpt
 }
 
@@ -206,7 +242,7 @@ if {[llength $changed]} {
     error "slew round's detailed route left $violations violations, see $reports/7_4_slew_drc.rpt"
   }
 }
-if {[llength $pins]} {
+if {$edits} {
   filler_placement $::env(TOP_ECO_FILL_CELLS)
 }
 check_placement -verbose

@@ -202,6 +202,12 @@ export TOP_FINISH_RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 export TOP_ECO_CLOCK_BALANCE   = 1
 export TOP_ECO_SETUP_MARGIN    = 30
 export TOP_ECO_HOLD_MARGIN     = 15
+# The flow's own targets on the extracted wires (ps). Repair runs while
+# either is missed, not only on a negative slack, and the post-route round
+# repairs hold below its target to its own margin.
+export TOP_ECO_SETUP_TARGET    = 10
+export TOP_ECO_HOLD_TARGET     = 5
+export TOP_ECO_HOLD_ROUND_MARGIN = 10
 export TOP_ECO_SLEW_MARGIN     = 10
 # The post-route slew round brings its nets this far (percent) under the
 # limit. It buffers only nets with one load: in top-eco-4 a halfway buffer

@@ -193,7 +193,7 @@ $(TOP_RUN_DIR)/7_4_slew.stamp: $(TOP_RUN_DIR)/7_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_RUN_DIR)/7_3_eco.spef $(TOP_TIMING_INPUTS) flow/top/clock.tcl \
 	  flow/slice/eco_procs.tcl flow/top/eco_slew.tcl $(TOP_GRT_RC_TCL) \
 	  $(call stage_settings,TOP_FINISH_) $(call stage_settings,TOP_GRT_) $(call stage_settings,TOP_DRT_) \
-	  $(call stage_settings,TOP_ECO_)
+	  $(call stage_settings,TOP_ECO_) $(call stage_settings,TOP_HOLD_)
 
 # A round whose detailed route stops on a pin without access point
 # (DRT-1231) is dropped, and the stage writes the routed database unchanged
