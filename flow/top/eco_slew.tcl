@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_slew.tcl    Post-route slew round of the top, on the extracted wires
+# eco_slew.tcl    Post-route slew and hold round on the extracted wires
 # ----------------------------------------------------------------------------
 
 # The ECO's whole global route gives new guides to nets that it did not
@@ -191,11 +191,12 @@ puts "slew round: [llength $larger] drivers of a larger size, [llength $added] b
 # Hold on the routed wires
 # ============================================================================
 
-# The ECO's hold repair times the nets that it touches on estimates, and
-# those nets are routed again after it. In signoff-full-3's reduced outline
-# the return_data registers behind u_slice_3 read 17.9 ps at FF in the ECO
-# and 3.8 ps routed. Delay cells go here where the extracted wires show the
-# need; only their own short nets are routed after them.
+# The ECO's hold repair times the wires as extracted before it, and its own
+# route changes them. In signoff-full-3's reduced outline return_data[106]
+# read 17.9 ps at FF on the ECO's database and 3.8 ps routed, once the
+# neighbouring bits of its bus had been routed again. Delay cells go here
+# where the extracted wires show the need, and only their own short nets are
+# routed after them.
 if {$hold_round} {
   estimate_parasitics -placement
   read_spef -corner ss $build/7_3_eco.spef
