@@ -204,10 +204,12 @@ export TOP_ECO_SETUP_MARGIN    = 30
 export TOP_ECO_HOLD_MARGIN     = 15
 # The flow's own targets on the extracted wires (ps). Repair runs while
 # either is missed, not only on a negative slack, and the post-route round
-# repairs hold below its target to its own margin.
-export TOP_ECO_SETUP_TARGET    = 10
-export TOP_ECO_HOLD_TARGET     = 5
-export TOP_ECO_HOLD_ROUND_MARGIN = 10
+# repairs hold below its target to its own margin. Routing a bit of the
+# slices' return buses again moved its neighbours' hold by up to 10.3 ps
+# (eco-clock-2), so the round's margin is the target and that much.
+export TOP_ECO_SETUP_TARGET      = 10
+export TOP_ECO_HOLD_TARGET       = 5
+export TOP_ECO_HOLD_ROUND_MARGIN = 15
 export TOP_ECO_SLEW_MARGIN     = 10
 # The post-route slew round brings its nets this far (percent) under the
 # limit. It buffers only nets with one load: in top-eco-4 a halfway buffer
