@@ -280,6 +280,15 @@ tree. Area is the standard-cell area without macros.
      - 0
      - 5,559
      - 38,022 placed
+   * - eco-clock-2 (reduced, hold round at 10 ps)
+     - post-route round on signoff-full-3's 7_3_eco
+     - +33.4
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     -
+     -
 
 2 Records
 =========
@@ -511,3 +520,6 @@ OCV derate in the gap between the slice's views and flat timing. ``signoff-full-
 which signed off every level and revision, and the release bars on its
 databases (``release-1``); ``handoff-2.rst`` the hand-off views built from
 them.
+``eco-clock-2.rst`` traces where the top's clock balance is lost between
+the global route and extraction, and the reduced outline's last hold miss
+at FF.
