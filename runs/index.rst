@@ -521,7 +521,6 @@ which signed off every level and revision, and the release bars on its
 databases (``release-1``); ``handoff-2.rst`` the hand-off views built from
 them. ``boundary-4.rst`` builds slice views that carry the slice's OCV and
 compares them with flat timing at the slice's inputs and outputs.
-them.
 ``eco-clock-2.rst`` traces where the top's clock balance is lost between
 the global route and extraction, and the reduced outline's last hold miss
 at FF.
