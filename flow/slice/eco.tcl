@@ -93,7 +93,9 @@ if {[llength $larger]} {
 
   # A first run that stopped on pins without an access point (DRT-1231),
   # on nets that the ECO did not touch, names them here; their nets are
-  # routed again as well
+  # routed again as well. On an SRAM every signal net of the macro is
+  # routed again, since a second run on the 53% slice stopped on the next
+  # pin of the same macro.
   if {[info exists ::env(SLICE_ECO_REROUTE_PINS)]} {
     foreach pin [split [string trim $::env(SLICE_ECO_REROUTE_PINS)] \n] {
       set slash [string last / $pin]
@@ -101,11 +103,20 @@ if {[llength $larger]} {
       if {$inst eq "NULL"} {
         error "no instance for pin $pin"
       }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      set iterms [list [$inst findITerm [string range $pin [expr {$slash + 1}] end]]]
+      if {[$inst isBlock]} {
+        set iterms [$inst getITerms]
       }
-      puts "rerouted: [$net getName] at $pin"
+      foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "rerouted: [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
+      }
     }
   }
   global_route -end_incremental -congestion_report_file $reports/7_2_eco_congestion.rpt
