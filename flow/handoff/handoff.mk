@@ -31,7 +31,8 @@ HANDOFF_SPEF        := $(foreach level,prec_top prec_slice,$(HANDOFF_OUT)/$(leve
 HANDOFF_COPIES      := $(addprefix $(HANDOFF_OUT)/,prec_top.gds prec_top.v prec_slice.v prec_slice.lef \
                          prec_slice_ss.lib prec_slice_tt.lib prec_slice_ff.lib) $(HANDOFF_SPEF)
 HANDOFF_TIMING      := $(addprefix $(HANDOFF_OUT)/,prec_top_ss.lib prec_top_tt.lib prec_top_ff.lib \
-                         prec_top_shift_ss.lib prec_top_shift_ff.lib prec_top_func.sdc prec_top_shift.sdc)
+                         prec_top_shift_ss.lib prec_top_shift_tt.lib prec_top_shift_ff.lib \
+                         prec_top_func.sdc prec_top_shift.sdc)
 HANDOFF_VIEWS       := $(HANDOFF_COPIES) $(HANDOFF_TIMING) $(HANDOFF_OUT)/prec_top.lef $(HANDOFF_OUT)/prec_top_pins.csv
 
 # ============================================================================
@@ -78,11 +79,27 @@ $(HANDOFF_OUT)/prec_top_pins.csv: $(HANDOFF_OUT)/pins.stamp
 # Timing models and constraints
 # ============================================================================
 
-# handoff_model MODE,CORNER: one timing model a session
+# The flat sessions run in OpenSTA itself, which can give a slice's SPEF the
+# path of its instance
+HANDOFF_STA    ?= sta -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF_MODELS := $(HANDOFF_OUT)/model
+HANDOFF_MODES  := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+
+# handoff_ports MODE,CORNER: flat timing of the mode and corner, which gives
+# every port's derated check and delay
+handoff_ports = $(call run_logged,$(HANDOFF_LOGS)/ports_$(1)_$(2).log,\
+  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(2))' \
+  HANDOFF_ASYNC_INPUTS='$(TOP_ASYNC_INPUTS)' HANDOFF_PORTS=$(HANDOFF_MODELS)/$(1)_$(2).ports \
+  $(HANDOFF_STA) flow/handoff/port_timing.tcl)
+
+# handoff_model MODE,CORNER: one timing model a session, written by
+# write_timing_model over the slice views, with the flat figures put in
 handoff_model = $(call run_logged,$(HANDOFF_LOGS)/model_$(1)_$(2).log,\
   SIGNOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(2))' \
-  HANDOFF_LIB=$(HANDOFF_OUT)/prec_top_$(if $(filter func,$(1)),,$(1)_)$(2).lib \
-  $(OPENROAD_RUN) flow/handoff/model.tcl)
+  HANDOFF_RAW=$(HANDOFF_MODELS)/$(1)_$(2).nominal.lib $(OPENROAD_RUN) flow/handoff/model.tcl \
+  && $(PYTHON) flow/py/derate_model.py $(HANDOFF_MODELS)/$(1)_$(2).nominal.lib \
+    $(HANDOFF_MODELS)/$(1)_$(2).ports $(HANDOFF_OUT)/prec_top_$(1).sdc \
+    $(HANDOFF_OUT)/prec_top_$(if $(filter func,$(1)),,$(1)_)$(2).lib --liberty $(HANDOFF_LIBS_$(2)))
 
 # handoff_sdc MODE: the flat SDC of one mode
 handoff_sdc = $(call run_logged,$(HANDOFF_LOGS)/sdc_$(1).log,\
@@ -91,28 +108,38 @@ handoff_sdc = $(call run_logged,$(HANDOFF_LOGS)/sdc_$(1).log,\
 $(HANDOFF_OUT)/timing.stamp: $(HANDOFF_OUT)/copies.stamp FORCE
 	@$(STAMP) $@ $(HANDOFF_TOP_DIR)/7_final.odb $(HANDOFF_TOP_DIR)/7_final.spef \
 	  $(addprefix $(HANDOFF_SLICE_VIEWS)/,prec_slice_ss.lib prec_slice_tt.lib prec_slice_ff.lib) $(TOP_SDC) \
-	  flow/common/open.tcl flow/common/checks.tcl flow/handoff/model.tcl flow/handoff/constraints.tcl
+	  flow/common/open.tcl flow/common/checks.tcl flow/handoff/model.tcl flow/handoff/constraints.tcl \
+	  flow/handoff/flat.tcl flow/handoff/port_timing.tcl flow/py/derate_model.py
 
-$(HANDOFF_TIMING) &: $(HANDOFF_OUT)/timing.stamp
-	$(call handoff_model,func,ss)
-	$(call handoff_model,func,tt)
-	$(call handoff_model,func,ff)
-	$(call handoff_model,shift,ss)
-	$(call handoff_model,shift,ff)
+# The models read the flat SDC of their mode, and the flat sessions the
+# netlists and SPEF of both levels as handed off
+$(HANDOFF_TIMING) &: $(HANDOFF_OUT)/timing.stamp $(HANDOFF_COPIES)
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
+	$(call handoff_ports,func,ss)
+	$(call handoff_model,func,ss)
+	$(call handoff_ports,func,tt)
+	$(call handoff_model,func,tt)
+	$(call handoff_ports,func,ff)
+	$(call handoff_model,func,ff)
+	$(call handoff_ports,shift,ss)
+	$(call handoff_model,shift,ss)
+	$(call handoff_ports,shift,tt)
+	$(call handoff_model,shift,tt)
+	$(call handoff_ports,shift,ff)
+	$(call handoff_model,shift,ff)
 
 # ============================================================================
 # Read-back
 # ============================================================================
 
 # handoff_read VIEW,MODE,CORNER: one session of the read-back. The model
-# session takes the reference clock arrivals that the netlist session of its
-# mode and corner measured.
+# session takes the reference clock arrivals of flat timing at its mode and
+# corner, which its ports are compared with.
 handoff_read = $(call run_logged,$(HANDOFF_READS)/$(1)_$(2)_$(3).log,\
   HANDOFF_READ=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS='$(HANDOFF_LIBS_$(3))' \
   HANDOFF_REPORTS=$(HANDOFF_READS)/$(1)_$(2)_$(3) \
-  HANDOFF_REFERENCE="$$(sed -n 's/^READBACK reference_\([a-z_]*\) /\1 /p' $(HANDOFF_READS)/netlist_$(2)_$(3).log 2>/dev/null)" \
+  HANDOFF_REFERENCE="$$(sed -n 's/^reference \(\S*\) \(\S*\) /\1_\2 /p' $(HANDOFF_MODELS)/$(2)_$(3).ports 2>/dev/null)" \
   $(OPENROAD_RUN) flow/handoff/read_back.tcl)
 
 $(HANDOFF_READS)/summary.txt: $(HANDOFF_VIEWS) flow/handoff/read_back.tcl
@@ -128,8 +155,15 @@ $(HANDOFF_READS)/summary.txt: $(HANDOFF_VIEWS) flow/handoff/read_back.tcl
 	$(call handoff_read,model,func,ff)
 	$(call handoff_read,netlist,shift,ss)
 	$(call handoff_read,model,shift,ss)
+	$(call handoff_read,netlist,shift,tt)
+	$(call handoff_read,model,shift,tt)
 	$(call handoff_read,netlist,shift,ff)
 	$(call handoff_read,model,shift,ff)
+# Every port of the models against flat timing, setup and hold, within 5 ps
+	$(call run_logged,$(HANDOFF_READS)/ports.log,\
+	  $(PYTHON) flow/py/compare_ports.py --limit 5 --report $(HANDOFF_READS)/ports.txt \
+	    --flat $(foreach session,$(HANDOFF_MODES),$(session)=$(HANDOFF_MODELS)/$(session).ports) \
+	    --model $(foreach session,$(HANDOFF_MODES),$(session)=$(HANDOFF_READS)/model_$(session)/ports.txt))
 # The project's flat timing reads the handed-off netlists and SPEF of both
 # levels. A miss there is reported in the summary, and only a session that
 # gave no slack stops the read-back.
@@ -145,6 +179,7 @@ $(HANDOFF_READS)/summary.txt: $(HANDOFF_VIEWS) flow/handoff/read_back.tcl
 	  sed -n 's/^READBACK \(\S*\) \(\S*\)$$/ \1 \2/p' $$log | tr -d '\n'; echo; \
 	done > $@
 	@grep -E '^(PASS|FAIL) +func SS' $(HANDOFF_READS)/flat_func_ss.log >> $@
+	@grep -E '^(func|shift)_|^compare_ports' $(HANDOFF_READS)/ports.log >> $@
 	@cat $@
 
 # ============================================================================

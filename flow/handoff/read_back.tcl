@@ -212,11 +212,45 @@ if {$kind eq "model"} {
   close $chip_sdc
   strict {read_sdc $reports/prec_chip.sdc}
 
+  # The model's checks and delays carry the block's OCV, so the chip's
+  # derates stop at its pins
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+  set_timing_derate -late  -cell_delay 1.0 [get_cells u_block]
+
   set port_setup [worst_slack -max]
   set port_hold [worst_slack -min]
   figure port_setup [format %.1f $port_setup]
   figure port_hold [format %.1f $port_hold]
   report_checks -path_delay max -digits 1 > $reports/input_setup.rpt
+
+  # Worst slack at every port, for the comparison with flat timing. An input
+  # without a timed path reads a required time of exactly zero.
+  set slacks [open $reports/ports.txt w]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set pin [sta::find_pin $name]
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach side {max min} check {setup hold} {
+      set worst ""
+      foreach transition {rise fall} {
+        set slack [get_property $pin slack_${side}_$transition]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set arrival [get_property $pin arrival_${side}_$transition]
+        if {$input && abs($side eq "max" ? $arrival + $slack : $arrival - $slack) < 1e-3} {
+          continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst ne ""} {
+        puts $slacks "slack $name $check [format %.4f $worst]"
+      }
+    }
+  }
+  close $slacks
 }
 
 # ============================================================================
