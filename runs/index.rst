@@ -510,4 +510,5 @@ outline's scan-reorder fault). ``boundary-3.rst`` measures the share of the
 OCV derate in the gap between the slice's views and flat timing. ``signoff-full-3.rst`` holds the third ``make signoff``,
 which signed off every level and revision, and the release bars on its
 databases (``release-1``); ``handoff-2.rst`` the hand-off views built from
-them.
+them. ``handoff-3.rst`` builds the top's timing models with the block's OCV
+and compares them with flat timing at every port.

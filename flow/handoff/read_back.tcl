@@ -90,8 +90,9 @@ if {$kind eq "netlist"} {
   figure port_setup [format %.1f $port_setup]
   figure port_hold [format %.1f $port_hold]
 
-  # Clock arrival at each reference register, which the model read-back
-  # needs to place the neighbours' clock edges
+  # Clock arrival at each reference register over the slice views. The
+  # model read-back takes those of flat timing, which its ports are compared
+  # with.
   set sdc [read [open $views/prec_top_$mode.sdc]]
   set pattern {set_input_delay \S+ -clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
   foreach {line clock pin} [regexp -all -inline $pattern $sdc] {
@@ -187,6 +188,8 @@ if {$kind eq "model"} {
   # The SDC's port budgets count from the clock at the reference register.
   # With the neighbours clocked that late, an input arrives that much later
   # and an output is due that much later, measured from the chip's pin.
+  # OpenSTA takes the register's late arrival for setup and its early one
+  # for hold, at inputs and outputs alike.
   set reference [dict create {*}$::env(HANDOFF_REFERENCE)]
   set lines {}
   foreach line [split [read [open $views/prec_top_$mode.sdc]] "\n"] {
