@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import gzip
 import re
 import sys
 
@@ -80,8 +81,7 @@ def numbers(line):
 # the SDC's driving cell, at zero input transition as the SDC has it, the
 # delay that flat timing found. OpenSTA counts a driving cell's delay from
 # its delay at no load.
-def delay_tables(library_files, cell, pin):
-    import gzip
+def delay_tables(library_files, cell):
     for path in library_files:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as stream:
@@ -122,7 +122,7 @@ for (port, side, transition), delay in drives.items():
     if port not in drivers:
         continue
     if drivers[port] not in tables:
-        tables[drivers[port]] = delay_tables(args.liberty, *drivers[port])
+        tables[drivers[port]] = delay_tables(args.liberty, drivers[port][0])
     caps, delays = tables[drivers[port]][transition]
     capacitances[(port, transition, side)] = max(0.0, load_for(caps, delays, delay / derates[side]))
 
@@ -148,7 +148,7 @@ while row < len(lines):
     # write_timing_model gives an output the capacitance of its net inside
     # the block, which OpenSTA adds to the chip's load although the delay
     # tables already count it. The outputs take none.
-    if pin and output and re.match(r"\s*capacitance : ", line) and written[-1].strip() == "direction : output;":
+    if output and re.match(r"\s*capacitance : ", line) and written[-1].strip() == "direction : output;":
         line = re.sub(r"capacitance : \S+;", "capacitance : 0.0000;", line)
     if pin and not output and re.match(r"\s*capacitance : ", line) \
             and written[-1].strip() in ("direction : input;", "clock : true;") \
