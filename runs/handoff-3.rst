@@ -9,8 +9,9 @@ handoff-3: Top Timing Models with the Block's OCV, Read Back by Port
 1 Run
 =====
 
-``make handoff`` ran on the final databases of ``signoff-full-3`` (release
-1.0), once for each revision, side by side at 2 threads each. Each took
+``make handoff`` ran from commit 3197f02 on the final databases of
+``signoff-full-3`` (release 1.0), once for each revision, side by side at 2
+threads each. Each took
 about 33 minutes, of which the six flat sessions take 20. The run wrote
 every view again and read it back. Abstract and pin lists came out equal to
 those of ``handoff-2`` and to the committed ``doc/pins_base.csv`` and
@@ -158,9 +159,47 @@ figures.
 Reduced release 1.0 gave +70.2 and +71.7 ps at func SS. With the chip's
 derates stopped at the model, as the read-back now does, release 1.0
 reads up to +126.3 ps (base) and +128.4 ps (reduced) of hold at SS. The
-worst port setup through the models is now +64.0 ps at SS (base), against
-+64.1 ps on the netlist over the slice views and +120.1 ps through the
-release 1.0 model.
+worst port figures of the read-back sessions are given in the following
+table in ps, beside those of ``handoff-2``. The netlist sessions time the
+block over the slice views, so they differ from flat timing where a port
+path enters a slice (scan ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Session
+     - Base setup SS
+     - Base hold SS
+     - Base hold FF
+     - Reduced setup SS
+     - Reduced hold SS
+     - Reduced hold FF
+   * - Netlist, port paths
+     - +64.1
+     - +56.2
+     - +11.7
+     - +49.3
+     - +53.6
+     - +10.5
+   * - Model, port paths (handoff-2)
+     - +120.1
+     - +69.9
+     - +31.8
+     - +103.7
+     - +68.2
+     - +28.7
+   * - Model, port paths
+     - +64.0
+     - +56.2
+     - +11.7
+     - +49.2
+     - +50.6
+     - +10.5
+
+Derates on the slice instances in the top's SDC do not reach the flat
+sessions, since OpenSTA applies no derate set on a hierarchical instance to
+the cells inside it (checked on a two-level case).
 
 5 Not Checked
 =============
