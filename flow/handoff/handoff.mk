@@ -142,7 +142,7 @@ handoff_read = $(call run_logged,$(HANDOFF_READS)/$(1)_$(2)_$(3).log,\
   HANDOFF_REFERENCE="$$(sed -n 's/^reference \(\S*\) \(\S*\) /\1_\2 /p' $(HANDOFF_MODELS)/$(2)_$(3).ports 2>/dev/null)" \
   $(OPENROAD_RUN) flow/handoff/read_back.tcl)
 
-$(HANDOFF_READS)/summary.txt: $(HANDOFF_VIEWS) flow/handoff/read_back.tcl
+$(HANDOFF_READS)/summary.txt: $(HANDOFF_VIEWS) flow/handoff/read_back.tcl flow/py/compare_ports.py
 	@rm -f $(HANDOFF_READS)/*.log
 	@mkdir -p $(HANDOFF_READS)/flat/top $(HANDOFF_READS)/flat/slice
 	@ln -sfn $(abspath $(HANDOFF_OUT))/prec_top_ss.spef $(HANDOFF_READS)/flat/top/SS.spef
