@@ -524,3 +524,5 @@ compares them with flat timing at the slice's inputs and outputs.
 ``eco-clock-2.rst`` traces where the top's clock balance is lost between
 the global route and extraction, and the reduced outline's last hold miss
 at FF.
+``handoff-3.rst`` builds the top's timing models with the block's OCV
+and compares them with flat timing at every port.
