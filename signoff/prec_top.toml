@@ -47,6 +47,13 @@ gds  = "build/slice/7_final.gds"
 lib  = { slow = "build/slice/views/prec_slice_ss.lib", typical = "build/slice/views/prec_slice_tt.lib", fast = "build/slice/views/prec_slice_ff.lib" }
 
 # ============================================================================
+# Derates on the slice instances
+# ============================================================================
+
+[timing]
+depth_derates = "the slice's timing views carry the slice's own 5% OCV in their setup and hold checks and in separate latest and earliest arcs at every output, so the model instances take a derate of 1.0 and the top's 5% would otherwise count a second time; flat timing, with the slices as netlists, applies 5% to every cell"
+
+# ============================================================================
 # Port budgets beyond the specification's
 # ============================================================================
 
