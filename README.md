@@ -49,7 +49,7 @@ holds the sign-off figures.
 | Setup at SS, 5% OCV, 1.0 GHz | no violation | slice +30.8 ps; top +17.8 ps (base), +44.3 ps (reduced) on the slice views; flat +17.8 ps (base), +30.8 ps (reduced) | `signoff-full-3`, c8c62be |
 | Hold at FF and SS | no violation | slice +6.7 ps (FF); top +7.0 ps (base), +3.8 ps (reduced), worst over modes and corners; flat +6.8 ps (base), +5.1 ps (reduced) | `signoff-full-3`, c8c62be |
 | Slew | at most 320 ps at every corner | no pin over at any level; worst 279.2 ps (slice), 282.2 ps (base), 287.4 ps (reduced) at SS | `signoff-full-3`, c8c62be |
-| Clock at the top | port registers within 50 ps of the mean | 18.5 ps (base), 31.6 ps (reduced) at SS; mean arrival 835.9 ps (base), 840.2 ps (reduced) | `signoff-full-3`, c8c62be |
+| Clock at the top | port registers within 50 ps of the mean | 18.5 ps (base), 33.6 ps (reduced): sign-off's `port_skew_ns`, the worst `port_skew` item of its clocks check over modes and corners (SS for base, FF for reduced); mean arrival at SS 835.9 ps (base), 840.2 ps (reduced) | `signoff-full-3`, c8c62be |
 | Function of the final netlist | equal to the RTL | equivalence, RTL comparison and gate-level simulation pass at every level and revision | `signoff-full-3`, c8c62be |
 | Read latency | at most 10 cycles | 9 cycles in every burst | `signoff-full-3` (bench `test=workload`), c8c62be |
 | Throughput | at most 2,100 cycles per 4,096-bin four-layer symbol | 2,066 | `signoff-full-3` (bench `test=workload`), c8c62be |
