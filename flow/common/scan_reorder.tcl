@@ -123,7 +123,7 @@ proc scan_leaves {net cursor_name} {
   return $leaves
 }
 
-proc scan_reorder {block groups clock_ports no_end} {
+proc scan_reorder {block groups clock_ports no_end {detour 0}} {
 
   # Python's word boundary is \y in Tcl
   regsub -all {\\b} $no_end {\\y} no_end
@@ -294,7 +294,29 @@ proc scan_reorder {block groups clock_ports no_end} {
         lappend piece $last
       }
 
+      # The port's buffers lead to where the old head stood. Where that way
+      # to the new head is longer than the direct one by more than the
+      # detour factor, the head is fed from the port's net, the buffers are
+      # swept and the repair after the reorder buffers the net anew. In the
+      # reduced outline of signoff-full-4, chain 18's buffers ran 560 um
+      # east and 180 um back to its new head, 654 ps against 311 ps.
       set previous [lindex $heads $chain_index]
+      set head_driver [$previous getFirstOutput]
+      set in_port [$block findBTerm "scan_in\[$chain\]"]
+      if {$detour > 0 && $head_driver ne "NULL"} {
+        set port_box [$in_port getBBox]
+        set port_xy [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+        set head_xy [scan_centre [lindex $piece 0]]
+        set driver_xy [scan_centre [$head_driver getInst]]
+        set buffered [expr {[scan_distance $port_xy $driver_xy] + [scan_distance $driver_xy $head_xy]}]
+        set direct [scan_distance $port_xy $head_xy]
+        if {$buffered > $detour * $direct} {
+          lappend old_nets $previous
+          set previous [$in_port getNet]
+          puts [format "scan reorder: chain %s fed from its port, %.0f um through the old buffers against %.0f um direct" \
+            $chain [expr {$buffered / 1000.0}] [expr {$direct / 1000.0}]]
+        }
+      }
       set previous_flop {}
       foreach flop $piece {
         set si [$flop findITerm SI]

@@ -117,6 +117,9 @@ export TOP_SCAN_NO_END = \.stage1\b
 export TOP_SCAN_BAND   = 5.0
 export TOP_SCAN_LEAF   = BUFx6f_ASAP7_75t_L 16
 export TOP_SCAN_TRUNK  = BUFx12f_ASAP7_75t_L 8
+# A chain head that the reorder moves is fed from its port's net where the
+# way through the old port buffers is longer than 1.3 times the direct one
+export TOP_SCAN_DETOUR = 1.3
 
 # ============================================================================
 # Clock trees and repair

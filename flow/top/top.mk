@@ -133,6 +133,7 @@ $(TOP_RUN_DIR)/5_cts.odb: $(TOP_RUN_DIR)/5_cts.stamp
 	$(call run_logged,$(TOP_LOGS)/5_2_scan.log,SCAN_REORDER_INPUT=$(TOP_RUN_DIR)/5_1_clock.odb \
 	  SCAN_REORDER_OUTPUT=$(TOP_RUN_DIR)/5_2_scan.odb SCAN_REORDER_GROUPS='$(TOP_CTS_SCAN_GROUPS)' \
 	  SCAN_REORDER_CLOCKS='core_clk fabric_clk' SCAN_REORDER_NO_END='$(TOP_SCAN_NO_END)' \
+	  SCAN_REORDER_DETOUR=$(TOP_SCAN_DETOUR) \
 	  $(OPENROAD_RUN) flow/common/scan_reorder_stage.tcl)
 	$(call run_logged,$(TOP_LOGS)/5_3_repair.log,$(OPENROAD_RUN) flow/top/cts_repair.tcl)
 
