@@ -1069,7 +1069,8 @@ project's floorplan check holds a placed slice to the band with the 4.6%
 growth from placement to routing, and a routed slice without growth. With
 these figures the slice is 151.20 × 138.24 um (20,902 um²), its core
 149.04 × 136.08 um (20,281 um²), and the routed slice of release 1.0 would
-fill it to 53.0%. The SRAM row takes 114 um of the core's width and leaves
+fill it to 53.0%. The first slice built on it (signoff-full-4) routed at
+53.01%. The SRAM row takes 114 um of the core's width and leaves
 35 um open to its east, and the 218 north-edge pins span 81 um. The top floorplan takes the slice size
 from the slice's own database, so the figures of section 8 move with it.
 

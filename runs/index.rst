@@ -289,6 +289,33 @@ tree. Area is the standard-cell area without macros.
      - 0
      -
      -
+   * - signoff-full-4 (slice)
+     - sign-off, SIGNOFF PASS
+     - +20.7
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 3,644
+     - 24,017 placed
+   * - signoff-full-4 (top, base)
+     - ECO route, stopped before sign-off
+     - -70.0 (flow, after the ECO's balance)
+     -
+     - -0.4 (FF, flow)
+     -
+     -
+     -
+     -
+   * - signoff-full-4 (top, reduced)
+     - slew round, stopped before sign-off
+     - -6.3 (flow, after the ECO route)
+     -
+     - +8.6 (FF, flow)
+     -
+     - 0
+     -
+     -
 
 2 Records
 =========
@@ -525,4 +552,7 @@ compares them with flat timing at the slice's inputs and outputs.
 the global route and extraction, and the reduced outline's last hold miss
 at FF.
 ``handoff-3.rst`` builds the top's timing models with the block's OCV
-and compares them with flat timing at every port.
+and compares them with flat timing at every port. ``slice-outline-1.rst``
+makes the utilisation check two-sided and sizes the slice for 53% from the
+growth that release 1.0 measured, and ``signoff-full-4.rst`` holds the
+fourth ``make signoff``, the first with the 53% slice.

@@ -38,6 +38,24 @@ integration notes (`doc/integration.rst`) give chip integration what it
 needs. The RTL is frozen at commit f3d261c, with two later assertion-only
 changes to the slice (Specification, section 13).
 
+## Release 1.1, in progress
+
+Release 1.1 sizes the slice for its planned 53% routed utilisation and makes
+the slice's views and the top's timing models carry the block's 5% OCV. It
+is not declared. The flow and the checks for it are committed, and one
+`make signoff THREADS=8` from a clean checkout of commit a22aa7d (run
+`signoff-full-4`, `runs/signoff-full-4.rst`) has given
+
+    SIGNOFF PASS prec_slice: 28 passed
+
+with the slice at 53.01% routed on 20,902 um² (21,714 um² in release 1.0),
+setup +20.7 ps and hold +1.8 ps at FF. Both outlines of the top were routed
+in that run, the reduced outline through its ECO, but the run was stopped
+before the top's sign-off. The top therefore has no verdict at this commit,
+and release 1.0 (commit c8c62be) remains the signed-off release. The
+figures below and the hand-off views are still those of release 1.0. What is
+done and what is open for release 1.1 is listed under Status.
+
 ## Targets and results
 
 Every figure below is from `signoff-full-3` at commit c8c62be unless the
@@ -76,26 +94,57 @@ about 208,000.
 
 ## Status
 
-Closed: SIGNOFF PASS on `prec_slice` and on both outlines of `prec_top` in
-one `make signoff` from a clean checkout, with the release bars met too;
+Release 1.0, closed: SIGNOFF PASS on `prec_slice` and on both outlines of
+`prec_top` in one `make signoff` from a clean checkout of c8c62be, with the release bars met too;
 flat timing passes at every mode and corner on both outlines; scan shift
 through every chain, the four-state simulation, the targets and the pin
 comparison of the revisions pass; the hand-off views of both revisions are
 built and read back (`handoff-2`).
 
-Open, each with its figure in `doc/release.rst`:
+Release 1.1, done at the current commit:
 
-- The slice's views read its pins up to 26 ps more optimistic than flat
-  timing (bar 5 ps). Without the OCV derates the gap is 5.6 ps on every pin
-  (`boundary-3`): the views' checks are written without derates. Flat
-  timing, which the project runs for this reason, passes.
-- The slice's routed utilisation is 51.0% against the planned 53%; its
-  outline was not resized.
-- Hold margin: the reduced outline ends at +3.8 ps at FF, under the flow's
-  own target of 5 ps (the bar is 0).
-- The top's timing models read the ports more optimistically than its
-  netlist, since they are written without the OCV derate inside the block
-  (`handoff-2`).
+- The floorplan check holds the slice to 53.0 ± 0.5% utilisation, routed,
+  or placed with the 4.6% growth to routing, and fails on the release 1.0
+  slice (50.97%). The outline is sized from the 6.0% growth measured on
+  release 1.0 (Specification, section 12), and the slice of
+  `signoff-full-4` routed at 53.01% and passed sign-off
+  (`slice-outline-1`).
+- The slice's views carry the slice's 5% OCV in their setup and hold checks
+  and have a latest and an earliest arc at every output. On the release 1.0
+  databases they agree with flat timing within 3.6 ps at SS, TT and FF on
+  both outlines, against 21 to 26 ps before (`boundary-4`). The top's SDC no
+  longer derates the slice models by 0.85, and the top's sign-off
+  configuration gives the reason for their derate of 1.0. `make signoff`
+  now runs the comparison at SS and FF on both outlines.
+- The top's timing models are built from derated flat timing, with an early
+  arc at every output, and agree with flat timing within 0.8 ps at every
+  port in func and shift mode at SS, TT and FF on the release 1.0 databases,
+  against up to 71 ps before (`handoff-3`). The read-back fails beyond 5 ps.
+- The top's clock padding goes inside a group's chain, the global route
+  balances in rounds, the ECO repairs to 10 ps of setup and 5 ps of hold,
+  and a hold round follows the ECO route (`eco-clock-2`).
+- A moved scan-chain head is fed from its port (`signoff-full-4`, section
+  3).
+
+Open for release 1.1:
+
+- The top is not signed off with the 53% slice. In `signoff-full-4` the
+  flow read the reduced outline at -6.3 ps of setup after its ECO route, on
+  `scan_in[18]` alone, and the base outline at -70.0 ps after its ECO's
+  balance. The scan path is a chain head that the scan reorder moved away
+  from its port's buffers; the reorder now feeds such a head from its port
+  (+269.2 ps at the tree stage, against -8.4 ps). The base outline's other
+  paths, from `u_input.arranged_layers[0]_reg` to dispatch FIFO slots
+  (-47.8 ps after routing), are captured 102 ps before their launch; the
+  cause is not traced.
+- The slice's hold at FF is +1.8 ps, under the flow's target of 5 ps (the
+  bar is 0). The ECO read +6.4 ps; the difference is not traced.
+- The ECO's clock balance pads in steps of one BUFx4 (27.6 ps), coarser than
+  the spread it closes: on the reduced outline it raised the port
+  registers' offset from 29.7 to 38.2 ps.
+- The slice views and the top's models were checked on the release 1.0
+  databases only. The pin lists, integration notes and release notes are
+  those of release 1.0.
 
 `signoff/pending` is empty.
 
