@@ -37,6 +37,10 @@ ECO route, after a DRT-1231 rerun, when the run was stopped at 07:35. The
 top's sign-off and the project's own checks did not run, so the run gives
 no verdict for ``prec_top``.
 
+The slice's sign-off ran with ``--record``, and its rows of
+``runs/signoff.csv`` are committed from this run. The top's rows are still
+those of ``signoff-full-3``.
+
 2 Slice
 =======
 
