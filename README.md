@@ -51,8 +51,8 @@ is not declared. The flow and the checks for it are committed, and one
 with the slice at 53.01% routed on 20,902 um² (21,714 um² in release 1.0),
 setup +20.7 ps and hold +1.8 ps at FF. Both outlines of the top were routed
 in that run, the reduced outline through its ECO, but the run was stopped
-before the top's sign-off. The top therefore has no verdict at this commit,
-and release 1.0 (commit c8c62be) remains the signed-off release. The
+before the top's sign-off. The reduced outline, built in that run, was signed off beside it and passed 29 checks, slack, clocks, electrical, LVS and gate-level simulation among them, but its DRC had not ended when the session did, so it has no verdict either. Flat timing passed every mode and corner (setup +20.7 ps, hold +6.4 ps at FF). The base outline has no
+verdict, and release 1.0 (commit c8c62be) remains the signed-off release. The
 figures below and the hand-off views are still those of release 1.0. What is
 done and what is open for release 1.1 is listed under Status.
 
@@ -112,7 +112,8 @@ Release 1.1, done at the current commit:
 - The slice's views carry the slice's 5% OCV in their setup and hold checks
   and have a latest and an earliest arc at every output. On the release 1.0
   databases they agree with flat timing within 3.6 ps at SS, TT and FF on
-  both outlines, against 21 to 26 ps before (`boundary-4`). The top's SDC no
+  both outlines, against 21 to 26 ps before (`boundary-4`), and on the
+  reduced outline of `signoff-full-4` within 3.3 ps at SS and FF. The top's SDC no
   longer derates the slice models by 0.85, and the top's sign-off
   configuration gives the reason for their derate of 1.0. `make signoff`
   now runs the comparison at SS and FF on both outlines.
@@ -128,10 +129,11 @@ Release 1.1, done at the current commit:
 
 Open for release 1.1:
 
-- The top is not signed off with the 53% slice. In `signoff-full-4` the
-  flow read the reduced outline at -6.3 ps of setup after its ECO route, on
-  `scan_in[18]` alone, and the base outline at -70.0 ps after its ECO's
-  balance. The scan path is a chain head that the scan reorder moved away
+- The base outline is not signed off with the 53% slice. In
+  `signoff-full-4` the flow read it at -70.0 ps of setup after its ECO's
+  balance, and its ECO route had not ended when the run was stopped. The
+  reduced outline's ECO route left -6.3 ps on `scan_in[18]` alone, which
+  its slew round cleared. The scan path is a chain head that the scan reorder moved away
   from its port's buffers; the reorder now feeds such a head from its port
   (+269.2 ps at the tree stage, against -8.4 ps). The base outline's other
   paths, from `u_input.arranged_layers[0]_reg` to dispatch FIFO slots
