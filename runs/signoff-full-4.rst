@@ -174,7 +174,14 @@ checkout (commit 932905d) and with 9 threads, into a folder of its own:
 .. code-block:: text
 
    signoff run signoff/prec_top.toml -D variant=reduced -j 9 --out <work>/signoff_reduced
-   SIGNOFF: 29 checks passed (among them slack, clocks, electrical, equiv, gatesim, lvs, power, ir, mutants); drc was still running when the session ended, so there is no verdict
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  lvs          7 of 7 items passed, 575 s
+   PASS  gatesim      24 of 24 items passed, 637 s
+   PASS  mutants      2 of 2 items passed, 1475 s
+
+Twenty-nine checks passed, among them slack, clocks, electrical, equiv,
+power and IR. DRC was still running when the session ended, so the run has
+no verdict.
 
 The slice views of this run were compared with flat timing on that
 sign-off's netlist and SPEF (``scripts/boundary_compare.py --signoff``),
