@@ -16,6 +16,7 @@ input, precoded antenna samples leave on the IFFT interface, and an AHB-Lite
 slave gives access to the registers and loads the calibration table. The
 symbol input and the IFFT interface run on ``core_clk`` at 1.0 GHz, the
 AHB-Lite slave on ``fabric_clk`` at 400 MHz, asynchronous to ``core_clk``.
+``fabric_clk`` can be stopped while no register access is in flight.
 The two resets are active low and every other signal is active high. Every
 input is sampled on the rising edge of its clock.
 
@@ -134,7 +135,7 @@ domain is in effect.
      - out
      - 256
      - core_clk
-     - 0
+     - 0, from the second edge
      - lane l = ``ifft_data[32l+31:32l]`` of beat b holds bin
        (r0 + 8b + l) mod 4096, zero while ``ifft_valid`` is low
    * - ``fabric_clk``
@@ -244,8 +245,10 @@ domain is in effect.
 The scan ports stand in the RTL, where ``scan_out`` is tied low and
 ``scan_in`` is left unread. The chains are inserted in the layout. In
 functional mode ``scan_en`` and ``scan_mode`` are held low. ``ahb_hrdata``
-has no reset and holds the data of the last completed read. ``ifft_data``
-reaches zero two cycles after the core reset takes effect.
+has no reset. It changes at the end of a read that ends OKAY, and at the first
+edge of a fabric reset that meets the answer of a read in flight, to that
+read's data. ``ifft_data`` is zero from the second ``core_clk`` edge after the
+core reset takes effect in the top.
 
 3 Symbol Input
 ==============
@@ -276,7 +279,9 @@ beat.
 ----------------
 
 The input errors and their outcomes are given in the following table. An
-error never stalls the input.
+error never stalls the input. Beats that are dropped are taken at one in every
+three cycles once a buffer half is free and the previous symbol has left the
+dispatch FIFOs.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +327,7 @@ that waits only for that half is opened (its ``in_sop`` beat accepted) at
 most two edges after the half becomes free, that is at the latest 518 edges
 after the accepting edge of that request. In steady
 traffic ``in_ready`` is low for the two cycles after an ``in_sop`` beat is
-accepted and for at least three cycles between the last beat of a symbol and
+accepted and for at least two cycles between the last beat of a symbol and
 the next ``in_sop`` beat, and it can toggle in every cycle while no symbol is
 open.
 
@@ -368,7 +373,8 @@ stopped or stalled.
 A request accepted at E0 + 512 starts its first beat right after the last
 beat of the running burst, so ``ifft_valid`` stays high across back-to-back
 bursts. A request accepted later starts 9 cycles after its own acceptance.
-``ifft_data`` is zero in every cycle with ``ifft_valid`` low.
+``ifft_data`` is zero in every cycle with ``ifft_valid`` low, except in the
+two cycles after a core reset takes effect (section 2).
 
 4.3 Finish Latency
 ------------------
@@ -456,7 +462,8 @@ The responses are given in the following table.
        case OKAY with the answered data.
 
 A new address phase can be taken in the second ERROR cycle. ``ahb_hrdata``
-changes only at the end of a read that ends OKAY.
+changes only at the end of a read that ends OKAY, and at the first edge of a
+fabric reset that meets the answer of a read in flight, to that read's data.
 
 6 Registers
 ===========
@@ -558,8 +565,9 @@ A core reset alone has the following effects:
   the reset, and answers every access with ERROR while it sees the core in
   reset. An access that the core side answered before the reset reached the
   crossing ends OKAY, with its data for a read. An address phase taken while
-  ``core_rst_n`` is low, or less than five ``fabric_clk`` cycles after it
-  rises, may end either way. One taken later is answered normally.
+  ``core_rst_n`` is low ends with ERROR, and one taken less than five
+  ``fabric_clk`` cycles after it rises may end either way. One taken later is
+  answered normally.
 * A ``CAL_ANT3`` write that the reset meets before all slices have reported
   ends with ERROR (design review R17). The whole row must then be written
   again, all four ``CAL_ANT`` words followed by the commit, because the staged
@@ -573,10 +581,11 @@ on a ``fabric_clk`` edge. A fabric reset alone has the following effects:
 
 * The fabric side returns to idle with ``ahb_hreadyout`` high and
   ``ahb_hresp`` OKAY, and takes no address phase while the reset is asserted.
-* An access in flight is abandoned without a response. A write that the core
-  side had already taken is performed, and a ``CAL_ANT3`` commit then
-  completes in every slice. A write not yet taken is lost. Software must
-  write again what it cannot be sure of.
+* An access in flight is abandoned without a response. An access whose last
+  cycle, with ``ahb_hreadyout`` high, comes before the first edge of the reset
+  has ended normally. A write that the core side had already taken is
+  performed, and a ``CAL_ANT3`` commit then completes in every slice. A write
+  not yet taken is lost. Software must write again what it cannot be sure of.
 * The core side of the handshake returns to idle. The core registers, the
   tables and the traffic on the symbol input and the IFFT interface are not
   affected.
@@ -588,8 +597,8 @@ on a ``fabric_clk`` edge. A fabric reset alone has the following effects:
 
 ``core_rst_n`` must be asserted for at least 32 ``core_clk`` cycles, and
 ``ahb_hresetn`` for at least 4 ``fabric_clk`` cycles, with both clocks
-running. Both resets can be asserted and released in any order and at any
-time relative to each other.
+running at the frequencies of section 1. Both resets can be asserted and
+released in any order and at any time relative to each other.
 
 The core reset must last until every core register has been reset and the
 fabric side has ended any access that waits for the core, since the core side

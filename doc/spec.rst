@@ -243,10 +243,11 @@ such traffic passes without a stall. At a possible symbol boundary
 free, and every slice's two-entry descriptor queue has room, so that a new
 descriptor never overflows a queue.
 
-With this rule the FIFOs never overflow. Steady traffic of every L passes
-without a stall inside a symbol. A four-layer symbol followed at once by one
-with another first bin, and runs of 4-bin symbols, only slow the input
-(design review R4).
+With this rule the FIFOs never overflow. Steady traffic of two to four
+layers passes without a stall inside a symbol, and one-layer traffic at half
+rate when ``CAL_MULTIPLIERS`` is 2 or 3 (section 12). A four-layer symbol
+followed at once by one with another first bin, and runs of 4-bin symbols,
+only slow the input (design review R4).
 
 3.3 Descriptor
 --------------
@@ -341,7 +342,9 @@ The slice's ports are given in the following table.
    * - ``desc_valid``
      - in
      - 1
-     - descriptor broadcast, once a symbol
+     - descriptor broadcast, once a symbol, at least four cycles after the
+       previous one, at least two cycles before the symbol's start entry and
+       not before the previous symbol's start entry
    * - ``desc_matrix``, ``desc_norm``, ``desc_layers``
      - in
      - 48, 2, 2
@@ -427,9 +430,10 @@ row sits at bits [32a+23 : 32a] of the word (I in [32a+23:32a+12], Q in
 [32a+11:32a]), and bits [32a+31:32a+24] are written as zero.
 
 A row is written as four 24-bit words on the table bus, one for every
-antenna in order, each with the row number. Every slice stages the four words
-in clock-gated registers and writes the whole row in one access, since the
-macro has no write mask. The write takes the port in the first cycle after
+antenna in order, in consecutive cycles or with idle cycles between them,
+each with the row number. Every slice stages the four words in clock-gated
+registers and writes the whole row in one access, since the macro has no
+write mask. The write takes the port in the first cycle after
 the antenna 3 word in which no datapath read is due, which is at most two
 cycles later, and the slice then pulses ``tbl_done``. The top ends the
 ``CAL_ANT3`` write only when all eight slices have reported. A row written
@@ -943,11 +947,11 @@ slice pin within the table. The timing model itself sets no limit at its
 pins: in signoff-full-1 the top drove ``u_slice_5/tbl_data[7]`` at 870 ps,
 beyond the table, and flat timing read that pin 31 ps worse than the views
 (``runs/boundary-2.rst``). The views' output delays are tabled over loads to
-184 fF. They are the delays of the latest path without derate, which the
-top would also take for hold, where flat timing found the earliest path up
-to 15% shorter (160 ps against 188 ps at FF, on ``ret_data[21]``). The top's
-constraints therefore give the slice models an early derate of 0.85. The clock pin takes 30 ps, the worst slew of the top's tree at SS
-(32.8 ps in top-eco-3). A model written at a single transition had given the
+184 fF. The views carry the slice's 5% OCV in their checks and have a
+latest and an earliest arc at every output, so the top's SDC gives the
+``prec_slice`` instances a derate of 1.0, early and late, with its reason in
+the top's sign-off configuration. The clock pin is timed at 19, 15 and 12 ps
+at SS, TT and FF. A model written at a single transition had given the
 setup of a ``tbl_data`` pin as 5 ps where 320 ps of input slew makes it
 79 ps.
 
