@@ -137,7 +137,7 @@ domain is in effect.
      - core_clk
      - 0, from the second edge
      - lane l = ``ifft_data[32l+31:32l]`` of beat b holds bin
-       (r0 + 8b + l) mod 4096, zero while ``ifft_valid`` is low
+       (r0 + 8b + l) mod 4096
    * - ``fabric_clk``
      - in
      - 1
