@@ -161,17 +161,15 @@ export TOP_CTS_HOLD_MARGIN   = 10
 # capacitance to the routed base outline of signoff-full-1.
 export TOP_GRT_RC_TCL = flow/top/layer_rc.tcl
 
-# Share of each layer's tracks kept back from the global router. With more
-# kept back, the resistance-aware router could not clear the spine.
+# Share of each layer's tracks kept back from the global router. The spine's
+# horizontal layers M4 and M6, where the lifted long nets run, bound the
+# route on both outlines; with 0.15 kept back on M3 to M7 the first route
+# ends with overflow there on either outline, and with more kept back the
+# resistance-aware router could not clear the spine. M2 keeps back more for
+# pin access in the rows.
 export TOP_GRT_M2_ADJUSTMENT = 0.4
-export TOP_GRT_ADJUSTMENT    = 0.15
-
-# The reduced outline's spine lost its first global route to overflow on M4
-# and M6 (4,203, signoff-full-1), where the lifted long nets run; it keeps
-# back less of those tracks
-ifeq ($(TOP_REVISION),reduced)
 export TOP_GRT_ADJUSTMENT    = 0.10
-endif
+
 # Signal nets whose pins span more than this (um) take the clock layers
 export TOP_GRT_LONG_NET_SPAN = 100
 
