@@ -316,6 +316,33 @@ tree. Area is the standard-cell area without macros.
      - 0
      -
      -
+   * - signoff-full-5 (slice)
+     - sign-off, SIGNOFF PASS
+     - +20.7
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 3,644
+     - 24,017 placed
+   * - signoff-full-5 (top, base)
+     - ECO route, stopped before sign-off
+     - -42.3 (flow, after the ECO's repair)
+     -
+     - +15.0 (FF, flow, after the ECO's repair)
+     - 0 (2,310 at 0da1725)
+     - 0 (detailed route)
+     -
+     -
+   * - signoff-full-5 (top, reduced)
+     - sign-off, SIGNOFF PASS
+     - +44.3
+     -
+     - +12.4
+     - 0
+     - 0
+     -
+     -
 
 2 Records
 =========
@@ -555,4 +582,6 @@ at FF.
 and compares them with flat timing at every port. ``slice-outline-1.rst``
 makes the utilisation check two-sided and sizes the slice for 53% from the
 growth that release 1.0 measured, and ``signoff-full-4.rst`` holds the
-fourth ``make signoff``, the first with the 53% slice.
+fourth ``make signoff``, the first with the 53% slice. ``signoff-full-5.rst`` holds
+the fifth full build, in which the base outline's first global route
+overflowed at 0.15 of M3 to M7 kept back and cleared at 0.10.

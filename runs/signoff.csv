@@ -36,16 +36,16 @@ prec_top-reduced,bench_cycles_per_symbol,2066
 prec_top-reduced,bench_read_latency_cycles,9
 prec_top-reduced,bench_workload_end_ns,32483
 prec_top-reduced,bench_workload_start_ns,17991
-prec_top-reduced,cell_area_um2,5559.37
-prec_top-reduced,core_area_um2,260760
-prec_top-reduced,die_area_um2,260987
+prec_top-reduced,cell_area_um2,5533.2
+prec_top-reduced,core_area_um2,251842
+prec_top-reduced,die_area_um2,252064
 prec_top-reduced,excepted_endpoints,266
 prec_top-reduced,exceptions,10
-prec_top-reduced,hold_slack_ns,0.003789
+prec_top-reduced,hold_slack_ns,0.012428
 prec_top-reduced,max_delays_ns,1
 prec_top-reduced,period_ns,1
-prec_top-reduced,power_mw,254.433
-prec_top-reduced,setup_slack_ns,0.044329
+prec_top-reduced,power_mw,254.159
+prec_top-reduced,setup_slack_ns,0.044341
 prec_top-reduced,synth_cells,33104
 prec_top-reduced,timed_endpoints,26390
-prec_top-reduced,wire_length_um,654660
+prec_top-reduced,wire_length_um,647929

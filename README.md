@@ -42,19 +42,25 @@ changes to the slice (Specification, section 13).
 
 Release 1.1 sizes the slice for its planned 53% routed utilisation and makes
 the slice's views and the top's timing models carry the block's 5% OCV. It
-is not declared. The flow and the checks for it are committed, and one
-`make signoff THREADS=8` from a clean checkout of commit a22aa7d (run
-`signoff-full-4`, `runs/signoff-full-4.rst`) has given
+is not declared. The flow and the checks for it are committed. The latest
+full build (run `signoff-full-5`, `runs/signoff-full-5.rst`) ran the steps
+of `make signoff` from commit 0da1725 and, from the base outline's global
+route on, f97a651, and gave
 
     SIGNOFF PASS prec_slice: 28 passed
+    SIGNOFF PASS prec_top-reduced: 29 passed
 
 with the slice at 53.01% routed on 20,902 um² (21,714 um² in release 1.0),
-setup +20.7 ps and hold +1.8 ps at FF. Both outlines of the top were routed
-in that run, the reduced outline through its ECO, but the run was stopped
-before the top's sign-off. The reduced outline, built in that run, was signed off beside it and passed 29 checks, slack, clocks, electrical, LVS and gate-level simulation among them, but its DRC had not ended when the session did, so it has no verdict either. Flat timing passed every mode and corner (setup +20.7 ps, hold +6.4 ps at FF). The base outline has no
-verdict, and release 1.0 (commit c8c62be) remains the signed-off release. The
-figures below and the hand-off views are still those of release 1.0. What is
-done and what is open for release 1.1 is listed under Status.
+setup +20.7 ps and hold +1.8 ps at FF, as in `signoff-full-4`. The
+reduced outline passed sign-off with setup +44.3 ps and hold +12.4 ps, and
+flat timing, both view comparisons, scan shift and the four-state
+simulation passed on it.
+The base outline now clears its global route, but its ECO left one scan
+path at -42.3 ps of setup in the flow's reading, and its ECO route had not
+ended when the run was stopped, so it has no verdict. Release 1.0 (commit
+c8c62be) remains the signed-off release. The figures below and the
+hand-off views are still those of release 1.0. What is done and what is
+open for release 1.1 is listed under Status.
 
 ## Targets and results
 
@@ -126,26 +132,37 @@ Release 1.1, done at the current commit:
   and a hold round follows the ECO route (`eco-clock-2`).
 - A moved scan-chain head is fed from its port (`signoff-full-4`, section
   3).
+- Both outlines keep back 0.10 of the tracks of M3 to M7 from the global
+  router. The base outline's first global route with the 53% slice then
+  clears in 18 rounds; with 0.15 it ended with 2,310 overflow, 2,223 of it
+  on M4 and M6 (`signoff-full-5`).
 
 Open for release 1.1:
 
 - The base outline is not signed off with the 53% slice. In
-  `signoff-full-4` the flow read it at -70.0 ps of setup after its ECO's
-  balance, and its ECO route had not ended when the run was stopped. The
-  reduced outline's ECO route left -6.3 ps on `scan_in[18]` alone, which
-  its slew round cleared. The scan path is a chain head that the scan reorder moved away
-  from its port's buffers; the reorder now feeds such a head from its port
-  (+269.2 ps at the tree stage, against -8.4 ps). The base outline's other
-  paths, from `u_input.arranged_layers[0]_reg` to dispatch FIFO slots
-  (-47.8 ps after routing), are captured 102 ps before their launch; the
-  cause is not traced.
+  `signoff-full-5` it routed with no overflow and no DRC violations and
+  read -12.4 ps of setup and -1.2 ps of hold at FF after detailed routing
+  (flow, extracted). The ECO's repair left `scan_in[16]`, a south pin, to
+  the head of chain 16, `u_read.u_rotate.return_data[25]_reg`, at
+  -42.3 ps (flow, SS); its first repair took that path from -16.4 to
+  -130.2 ps before it came back. The ECO route stopped on DRT-1231 and was
+  routing every net again when the run was stopped, so the base outline
+  has no sign-off, flat timing, view comparison, scan shift or four-state
+  result, and the targets and the pin comparison of the revisions did not
+  run. The paths from `u_input.arranged_layers[0]_reg` to dispatch FIFO
+  slots of `u_input.g_slice[2]` read -12.4 ps after routing; their cause is
+  not traced.
+- On both outlines the ECO route stopped on a pin without access point
+  (DRT-1231) and the flow routed every net again from its guides, which
+  took the reduced outline's ECO route to 4,612 s (`signoff-full-5`).
 - The slice's hold at FF is +1.8 ps, under the flow's target of 5 ps (the
   bar is 0). The ECO read +6.4 ps; the difference is not traced.
 - The ECO's clock balance pads in steps of one BUFx4 (27.6 ps), coarser than
   the spread it closes: on the reduced outline it raised the port
   registers' offset from 29.7 to 38.2 ps.
-- The slice views and the top's models were checked on the release 1.0
-  databases only. The pin lists, integration notes and release notes are
+- The top's models were checked on the release 1.0 databases only; the
+  slice views also on the reduced outline of `signoff-full-4` and
+  `signoff-full-5`. The pin lists, integration notes and release notes are
   those of release 1.0.
 
 `signoff/pending` is empty.
@@ -160,7 +177,7 @@ name, the flat SDC of each mode and the pin list. The pin lists are
 committed as `doc/pins_base.csv` and `doc/pins_reduced.csv`. The views and
 their read-back are listed in the integration notes, section 6.
 
-Two more pictures, of the routed slice and of the reduced outline, are in
+Pictures of the routed slice and of the reduced outline, of release 1.0 and of the 53% slice, are in
 `doc/images/`.
 
 ## Layout of the repository
