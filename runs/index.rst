@@ -326,10 +326,10 @@ tree. Area is the standard-cell area without macros.
      - 3,644
      - 24,017 placed
    * - signoff-full-5 (top, base)
-     - ECO route, stopped before sign-off
-     - -42.3 (flow, after the ECO's repair)
+     - ECO route, stopped in the slew round
+     - +28.8 (flow, after the ECO route)
      -
-     - +15.0 (FF, flow, after the ECO's repair)
+     - +12.4 (FF, flow, after the ECO route)
      - 0 (2,310 at 0da1725)
      - 0 (detailed route)
      -

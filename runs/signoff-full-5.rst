@@ -88,8 +88,8 @@ detailed route                               3,440 s, 0 DRC      3,569 s, 0 DRC
 after detailed routing (extracted)           -12.4, -1.2 ps      +19.3, +3.1 ps
 ECO repair                                   262 s               201 s
 after the ECO's balance                      -16.4, -27.1 ps     +15.4, -2.9 ps
-ECO route                                    not ended           4,612 s
-after the ECO route                          not reached         +34.8, +14.6 ps
+ECO route                                    7,264 s             4,612 s
+after the ECO route                          +28.8, +12.4 ps     +34.8, +14.6 ps
 after the slew round                         not reached         +34.8, +14.6 ps
 ===========================================  ==================  ==================
 
@@ -120,9 +120,17 @@ without access point,
    [ERROR DRT-1231] Pin u_input.g_slice\[4\].u_dispatch.u_fifo.g_bank\[2\].slots\[36\]_reg/SI does not have access point
 
 after 40 minutes, and the flow went on to route every net again from its
-guides at 07:04. That route had not ended
-when the run was stopped at the session's end, so the base
-outline has no final database and no sign-off.
+guides at 07:04. It ended at 08:24 with 0 violations and left
+
+.. code-block:: text
+
+   slack ss setup    -12.4 ps before,    28.8 after
+   slack ss hold       2.5 ps before,    21.9 after
+   slack ff setup    212.6 ps before,   210.9 after
+   slack ff hold      -1.2 ps before,    12.4 after
+
+The run was stopped at the session's end during the slew round that
+follows, so the base outline has no final database, GDS or sign-off.
 
 3.2 Reduced Outline
 -------------------
@@ -199,7 +207,7 @@ known.
 4 Not Run
 =========
 
-The base outline's ECO route did not end, so its slew round, GDS,
+The base outline's slew round did not end, so its GDS,
 sign-off, scan shift, four-state simulation, flat timing and view
 comparisons did not run, nor did the targets and the pin comparison of the
 revisions, which need both outlines. The release bars and the hand-off were

@@ -55,9 +55,10 @@ setup +20.7 ps and hold +1.8 ps at FF, as in `signoff-full-4`. The
 reduced outline passed sign-off with setup +44.3 ps and hold +12.4 ps, and
 flat timing, both view comparisons, scan shift and the four-state
 simulation passed on it.
-The base outline now clears its global route, but its ECO left one scan
-path at -42.3 ps of setup in the flow's reading, and its ECO route had not
-ended when the run was stopped, so it has no verdict. Release 1.0 (commit
+The base outline now clears its global route, and its ECO route ended
+with 0 violations at +28.8 ps of setup and +12.4 ps of hold at FF in the
+flow's reading, but the run was stopped in its slew round, before the GDS,
+so it has no verdict. Release 1.0 (commit
 c8c62be) remains the signed-off release. The figures below and the
 hand-off views are still those of release 1.0. What is done and what is
 open for release 1.1 is listed under Status.
@@ -145,16 +146,19 @@ Open for release 1.1:
   (flow, extracted). The ECO's repair left `scan_in[16]`, a south pin, to
   the head of chain 16, `u_read.u_rotate.return_data[25]_reg`, at
   -42.3 ps (flow, SS); its first repair took that path from -16.4 to
-  -130.2 ps before it came back. The ECO route stopped on DRT-1231 and was
-  routing every net again when the run was stopped, so the base outline
-  has no sign-off, flat timing, view comparison, scan shift or four-state
+  -130.2 ps before it came back. The ECO route stopped on DRT-1231, routed
+  every net again from its guides and ended with 0 violations at +28.8 ps
+  of setup (SS) and +12.4 ps of hold (FF) in the flow's reading. The run
+  was stopped in the slew round that follows, so the base outline has no
+  GDS, sign-off, flat timing, view comparison, scan shift or four-state
   result, and the targets and the pin comparison of the revisions did not
   run. The paths from `u_input.arranged_layers[0]_reg` to dispatch FIFO
   slots of `u_input.g_slice[2]` read -12.4 ps after routing; their cause is
   not traced.
 - On both outlines the ECO route stopped on a pin without access point
   (DRT-1231) and the flow routed every net again from its guides, which
-  took the reduced outline's ECO route to 4,612 s (`signoff-full-5`).
+  took the ECO route to 4,612 s on the reduced outline and 7,264 s on the
+  base outline (`signoff-full-5`).
 - The slice's hold at FF is +1.8 ps, under the flow's target of 5 ps (the
   bar is 0). The ECO read +6.4 ps; the difference is not traced.
 - The ECO's clock balance pads in steps of one BUFx4 (27.6 ps), coarser than
