@@ -19,19 +19,19 @@ prec_top-base,bench_cycles_per_symbol,2066
 prec_top-base,bench_read_latency_cycles,9
 prec_top-base,bench_workload_end_ns,32483
 prec_top-base,bench_workload_start_ns,17991
-prec_top-base,cell_area_um2,5550.69
-prec_top-base,core_area_um2,260760
-prec_top-base,die_area_um2,260987
+prec_top-base,cell_area_um2,5549.09
+prec_top-base,core_area_um2,251842
+prec_top-base,die_area_um2,252064
 prec_top-base,excepted_endpoints,266
 prec_top-base,exceptions,10
-prec_top-base,hold_slack_ns,0.007033
+prec_top-base,hold_slack_ns,0.014111
 prec_top-base,max_delays_ns,1
 prec_top-base,period_ns,1
-prec_top-base,power_mw,254.365
-prec_top-base,setup_slack_ns,0.017833
+prec_top-base,power_mw,254.236
+prec_top-base,setup_slack_ns,0.028839
 prec_top-base,synth_cells,33104
 prec_top-base,timed_endpoints,26390
-prec_top-base,wire_length_um,656865
+prec_top-base,wire_length_um,647791
 prec_top-reduced,bench_cycles_per_symbol,2066
 prec_top-reduced,bench_read_latency_cycles,9
 prec_top-reduced,bench_workload_end_ns,32483
