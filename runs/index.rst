@@ -326,10 +326,10 @@ tree. Area is the standard-cell area without macros.
      - 3,644
      - 24,017 placed
    * - signoff-full-5 (top, base)
-     - ECO route, stopped in the slew round
-     - +28.8 (flow, after the ECO route)
+     - GDS (sign-off in signoff-full-6)
+     - +28.8 (flow, after the slew round)
      -
-     - +12.4 (FF, flow, after the ECO route)
+     - +12.4 (FF, flow, after the slew round)
      - 0 (2,310 at 0da1725)
      - 0 (detailed route)
      -
@@ -343,6 +343,33 @@ tree. Area is the standard-cell area without macros.
      - 0
      -
      -
+   * - signoff-full-6 (slice)
+     - sign-off, SIGNOFF PASS (make signoff)
+     - +20.7
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 3,644
+     - 24,017 placed
+   * - signoff-full-6 (top, base)
+     - sign-off, SIGNOFF PASS (make signoff)
+     - +28.8
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 5,549
+     - 37,991 placed
+   * - signoff-full-6 (top, reduced)
+     - sign-off, SIGNOFF PASS (make signoff)
+     - +44.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 5,533
+     - 37,929 placed
 
 2 Records
 =========
@@ -584,4 +611,6 @@ makes the utilisation check two-sided and sizes the slice for 53% from the
 growth that release 1.0 measured, and ``signoff-full-4.rst`` holds the
 fourth ``make signoff``, the first with the 53% slice. ``signoff-full-5.rst`` holds
 the fifth full build, in which the base outline's first global route
-overflowed at 0.15 of M3 to M7 kept back and cleared at 0.10.
+overflowed at 0.15 of M3 to M7 kept back and cleared at 0.10. ``signoff-full-6.rst``
+holds the base outline's sign-off on that build and a ``make signoff`` on
+it, in which every step passed.

@@ -43,24 +43,26 @@ changes to the slice (Specification, section 13).
 Release 1.1 sizes the slice for its planned 53% routed utilisation and makes
 the slice's views and the top's timing models carry the block's 5% OCV. It
 is not declared. The flow and the checks for it are committed. The latest
-full build (run `signoff-full-5`, `runs/signoff-full-5.rst`) ran the steps
-of `make signoff` from commit 0da1725 and, from the base outline's global
-route on, f97a651, and gave
+run (`signoff-full-6`, `runs/signoff-full-6.rst`) ran `make signoff` on the
+build of `signoff-full-5` (`runs/signoff-full-5.rst`), whose stages were
+built from an empty folder with the flow inputs of the current commit and
+found up to date, and every step passed:
 
     SIGNOFF PASS prec_slice: 28 passed
+    SIGNOFF PASS prec_top-base: 29 passed
     SIGNOFF PASS prec_top-reduced: 29 passed
+    signoff: every level passed sign-off and the project's checks
 
 with the slice at 53.01% routed on 20,902 um² (21,714 um² in release 1.0),
-setup +20.7 ps and hold +1.8 ps at FF, as in `signoff-full-4`. The
-reduced outline passed sign-off with setup +44.3 ps and hold +12.4 ps, and
-flat timing, both view comparisons, scan shift and the four-state
-simulation passed on it.
-The base outline now clears its global route, and its ECO route ended
-with 0 violations at +28.8 ps of setup and +12.4 ps of hold at FF in the
-flow's reading, but the run was stopped in its slew round, before the GDS,
-so it has no verdict. Release 1.0 (commit
-c8c62be) remains the signed-off release. The figures below and the
-hand-off views are still those of release 1.0. What is done and what is
+setup +20.7 ps and hold +1.8 ps at FF; the base outline at setup +28.8 ps,
+hold +14.1 ps, port registers within 28.4 ps of their mean, IR drop 1.43%
+and 0 DRC violations; the reduced outline at +44.3 ps, +12.4 ps, 28.7 ps,
+1.14% and 0. Flat timing, the view comparisons at SS and FF, scan shift,
+the four-state simulation, the targets and the pin comparison of the
+revisions passed on both outlines. The release bars and the hand-off
+views were not run on these databases. Release 1.0 (commit c8c62be)
+remains the signed-off release. The figures below and the hand-off views
+are still those of release 1.0. What is done and what is
 open for release 1.1 is listed under Status.
 
 ## Targets and results
@@ -133,6 +135,8 @@ Release 1.1, done at the current commit:
   and a hold round follows the ECO route (`eco-clock-2`).
 - A moved scan-chain head is fed from its port (`signoff-full-4`, section
   3).
+- `make signoff` passes every step with the 53% slice: SIGNOFF PASS on the
+  slice and both outlines, and every project check (`signoff-full-6`).
 - Both outlines keep back 0.10 of the tracks of M3 to M7 from the global
   router. The base outline's first global route with the 53% slice then
   clears in 18 rounds; with 0.15 it ended with 2,310 overflow, 2,223 of it
@@ -140,25 +144,19 @@ Release 1.1, done at the current commit:
 
 Open for release 1.1:
 
-- The base outline is not signed off with the 53% slice. In
-  `signoff-full-5` it routed with no overflow and no DRC violations and
-  read -12.4 ps of setup and -1.2 ps of hold at FF after detailed routing
-  (flow, extracted). The ECO's repair left `scan_in[16]`, a south pin, to
-  the head of chain 16, `u_read.u_rotate.return_data[25]_reg`, at
-  -42.3 ps (flow, SS); its first repair took that path from -16.4 to
-  -130.2 ps before it came back. The ECO route stopped on DRT-1231, routed
-  every net again from its guides and ended with 0 violations at +28.8 ps
-  of setup (SS) and +12.4 ps of hold (FF) in the flow's reading. The run
-  was stopped in the slew round that follows, so the base outline has no
-  GDS, sign-off, flat timing, view comparison, scan shift or four-state
-  result, and the targets and the pin comparison of the revisions did not
-  run. The paths from `u_input.arranged_layers[0]_reg` to dispatch FIFO
-  slots of `u_input.g_slice[2]` read -12.4 ps after routing; their cause is
-  not traced.
+- On the base outline of `signoff-full-5`, after detailed routing, the
+  paths from `u_input.arranged_layers[0]_reg` to dispatch FIFO slots of
+  `u_input.g_slice[2]` read -12.4 ps (flow, extracted), and the ECO's
+  first setup repair took `scan_in[16]` to the head of chain 16,
+  `u_read.u_rotate.return_data[25]_reg`, from -16.4 to -130.2 ps (flow,
+  SS) before it came back. The ECO route closed both (sign-off setup
+  +28.8 ps); their causes are not traced.
 - On both outlines the ECO route stopped on a pin without access point
   (DRT-1231) and the flow routed every net again from its guides, which
   took the ECO route to 4,612 s on the reduced outline and 7,264 s on the
-  base outline (`signoff-full-5`).
+  base outline (`signoff-full-5`). A `make signoff` from an empty folder
+  takes about seven hours on 15 cores, two of them in this fallback.
+- The release bars and the hand-off views of release 1.1 were not run.
 - The slice's hold at FF is +1.8 ps, under the flow's target of 5 ps (the
   bar is 0). The ECO read +6.4 ps; the difference is not traced.
 - The ECO's clock balance pads in steps of one BUFx4 (27.6 ps), coarser than
@@ -181,7 +179,7 @@ name, the flat SDC of each mode and the pin list. The pin lists are
 committed as `doc/pins_base.csv` and `doc/pins_reduced.csv`. The views and
 their read-back are listed in the integration notes, section 6.
 
-Pictures of the routed slice and of the reduced outline, of release 1.0 and of the 53% slice, are in
+Pictures of the routed slice and of both outlines, of release 1.0 and of the 53% slice, are in
 `doc/images/`.
 
 ## Layout of the repository
